@@ -1,0 +1,614 @@
+Decoder specification
+=====================
+
+The decoder matches syndrome defects for four distance-7 surface-code
+patches. It takes soft readout as a 64-bit valid/ready stream, forms defects
+and time-like edge weights, buffers 64 rounds per tile in one SRAM each, and
+matches the defects of each stabilizer type of each patch in one of eight
+identical tiles. Matched pairs leave on a 32-bit valid/ready stream to the
+Pauli-frame unit. Configuration registers are written over AHB-Lite, and an
+MBIST controller with a collar per SRAM is run through a JTAG TAP.
+
+The design is implemented in two levels. The tile ``decoder_tile`` is hardened
+once and placed eight times in the top ``decoder``, which also holds the
+eight SRAMs.
+
+This document is the reference for verification. Ports and registers are
+tabulated in the interface specification, which also gives the outcome
+wherever two requests meet on one address or resource.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Contents
+   * - core
+     - ``clk``
+     - 1.25 ns
+     - readout, weight unit, rings, SRAMs, tiles, pair collection, MBIST
+   * - fabric
+     - ``hclk``
+     - 5 ns
+     - AHB-Lite slave and configuration registers
+   * - test
+     - ``tck``
+     - 40 ns
+     - TAP and its data registers
+
+The three clocks are asynchronous to each other.
+
+``rst_n`` resets the core. It is asserted asynchronously and released
+synchronously by a two-stage reset synchronizer. The synchronized reset is
+registered once more and sent to every tile as a synchronous ``rst_n``. All
+functional flops have a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous reset. ``ro_ready`` and ``pr_valid`` are gated by the
+asynchronously asserted reset, so they are low from the moment ``rst_n``
+falls.
+
+``hresetn`` resets the fabric domain. It is released on an ``hclk`` edge by
+the AHB system and is an ordinary input timed with the AHB-Lite budget, with
+no synchronizer, so the slave leaves reset on the same edge as the master.
+
+``trst_n`` resets the TAP asynchronously. The TAP is outside scan.
+
+A reset of one domain alone has these effects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Readout state, weight pipeline, write bus, rings, tiles, pair collection,
+       shadow registers and core status are reset. The core sets its
+       apply-needed flag. Every patch drops its beats until its round number
+       changes. ``ro_ready`` stays low until an apply is acknowledged.
+       Fabric registers keep their values.
+   * - ``hresetn``
+     - The apply and snapshot requests clear at once. The weight and control
+       registers clear two ``hclk`` cycles later, and transfers are stalled
+       (``hreadyout`` low) until they have. The core cancels a copy that
+       was waiting when it sees the synchronized request fall. The core keeps
+       its shadow registers and goes on decoding.
+   * - ``trst_n``
+     - The TAP returns to Test-Logic-Reset with IDCODE selected. A running
+       MBIST goes on, and its result can be read after the TAP leaves reset.
+
+Modes are ``func``, ``shift`` and ``mbist``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and ``clk`` and ``hclk`` run at 10 ns from the tester. In
+``mbist`` the collars select the BIST port and ``clk`` runs at 1.25 ns. No
+clock mux exists.
+
+Readout interface
+-----------------
+
+A beat is accepted on a rising edge of ``clk`` with ``ro_valid`` and
+``ro_ready`` high. It carries eight signed 8-bit log-likelihood ratios
+(LLR), lane ``i`` in ``ro_data[8i+7:8i]``, with ``ro_patch`` and
+``ro_round`` as sideband. ``ro_ready`` is registered and does not depend on
+the current beat.
+
+A round of one patch is six beats in order. Beat ``k`` carries ancillas
+``8k`` to ``8k+7`` of type X for ``k < 3`` and ancillas ``8(k-3)`` to
+``8(k-3)+7`` of type Z otherwise. Patches of one round may arrive in any
+order and may interleave.
+
+Each patch keeps its last round number, a beat count and a state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - ``drop``
+     - after a core reset or an MBIST exit. Beats are dropped. The first beat
+       records its round number. A beat with another round number moves the
+       patch to ``prime`` and is handled there.
+   * - ``prime``
+     - the round's beats only set the previous hard decisions. The next
+       change of round number moves the patch to ``run``.
+   * - ``run``
+     - normal operation.
+
+A change of round number is a beat whose ``ro_round`` differs from the
+patch's last round number. At a change, in ``prime`` or ``run``, the beat
+count restarts at 0 and two errors are checked:
+
+* the beat count was not 0, so the last round was incomplete. The
+  incomplete-round counter increments. The incomplete round is never stored,
+  but the hard decisions of its beats are kept.
+* in ``run`` only, the new round number is not the last one plus 1 (modulo
+  256). The sequence counter increments. The new round is stored and decoded
+  like any other.
+
+A beat whose round number does not change and whose count is already 6 is
+an extra beat. It is dropped and counts as an incomplete round.
+
+The first change of round number out of ``drop`` counts no error.
+
+Weight unit
+-----------
+
+The weight unit has two pipeline stages and eight lanes. For the ancilla
+``a`` of type ``t`` of patch ``p`` in lane ``i``:
+
+* The hard decision is the sign bit ``L[7]``.
+* The defect is the hard decision XOR the previous hard decision of that
+  ancilla. The previous decision is then replaced. Previous decisions reset
+  to 0.
+* The magnitude ``m`` is ``|L|``, with -128 taken as 127.
+* The soft weight is ``SOFT[m[6:3]]``.
+* The calibrated weight ``c`` is the fabric register of that ancilla, as last
+  copied into the core shadow.
+* The time-like weight is the box-plus combination
+  ``max(0, min(s, c) - CORR[min(|s - c| >> 3, 7)])``.
+
+.. list-table:: Soft-weight table ``SOFT``, indexed by ``m[6:3]``
+   :header-rows: 1
+
+   * - Index
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - Weight
+     - 1
+     - 6
+     - 13
+     - 21
+     - 29
+     - 37
+     - 45
+     - 53
+     - 61
+     - 69
+     - 77
+     - 85
+     - 93
+     - 101
+     - 109
+     - 117
+
+The weight is in units of 1/8 nat. The table follows ``|L|`` with a small
+floor at low magnitude, where readout is least reliable.
+
+.. list-table:: Box-plus correction ``CORR``, indexed by ``min(|s - c| >> 3, 7)``
+   :header-rows: 1
+
+   * - Index
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 7
+   * - Correction
+     - 4
+     - 2
+     - 1
+     - 0
+     - 0
+
+``CORR[j]`` is ``8 ln(1 + exp(-(j + 0.5)))`` rounded, the correction term of
+the min-sum approximation of box-plus.
+
+Write bus and rings
+-------------------
+
+Each accepted beat of a stored round becomes one word on the write bus: 64
+weight bits, the beat's 8 defect bits, the word index (beat mod 3), the round
+number, and one write enable for the ring of tile ``2p + t``. The bus runs
+east along the spine with a register slice after tile columns 1 and 3.
+
+Each ring controller addresses its SRAM with its own write pointer and read
+pointer of 6 bits (an entry of 4 words at ``{entry, word}``), so a round
+number never selects an address. An entry becomes valid when its word 3 is
+written, and the write pointer then advances. An incomplete round leaves its
+entry invalid, and the next round overwrites it.
+
+.. list-table:: SRAM entry
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Contents
+   * - 0, 1, 2
+     - ``[8i+7:8i]``
+     - time-like weight of ancilla ``8w + i``
+   * - 3
+     - ``[23:0]``
+     - defects of ancillas 0 to 23
+   * - 3
+     - ``[31:24]``
+     - round number
+   * - 3
+     - ``[39:32]``
+     - spatial weight of this tile, from the shadow at the time of writing
+   * - 3
+     - ``[47:40]``
+     - 0
+   * - 3
+     - ``[63:48]``
+     - write time, the low 16 bits of the core cycle counter when the
+       round's last beat for this tile was accepted
+
+The ring controller writes words 0 to 2 as they arrive, builds word 3 from
+the defects, and writes it in the next cycle. A write has priority over a
+read in the same cycle. When the tile can take a round (see Tile) and the
+ring holds a valid entry, the controller reads its four words and sends them
+to the tile on ``wl_*`` through the collar, ``wl_last`` with word 3.
+
+``ro_ready`` is low in the cycle after any ring has fewer than 2 free
+entries, counting the entry being filled as used. It is also low while the
+core is in reset, while ``enable`` in the shadow is 0, while an apply or an
+MBIST entry holds the input, and until the first apply after a core reset is
+acknowledged.
+
+Weight-path latency for a tile is counted from the acceptance of the round's
+last beat for that tile (beat 2 for X, beat 5 for Z) to the tile's
+acceptance of ``wl_last``. The core keeps the largest latency since reset.
+
+.. list-table:: Weight-path latency without contention
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - readout register, two weight-unit stages
+     - 3
+   * - write bus with two slices
+     - 3
+   * - last weight word, then word 3 built by the ring controller
+     - 2
+   * - ring controller issues the read
+     - 1
+   * - four reads and SRAM latency
+     - 5
+   * - collar read register and tile load register
+     - 2
+   * - total, against the limit of 20
+     - 16
+
+Flush
+-----
+
+Flush retires every round accepted before it. Software sets ``flush`` in
+CTRL and applies. At the copy, each ring controller records its write
+pointer as the flush point. When every entry before the flush point has been
+loaded and the tile is idle, the controller raises ``cfg_flush``. The tile
+then runs rounds with no load, each pairing its oldest round, until its
+window is empty. The controller lowers ``cfg_flush`` once ``st_busy`` is low
+at least 4 cycles after raising it. Entries written after the flush point
+stay in the ring and are loaded after the flush. The fabric clears ``flush``
+in CTRL when the apply that carried it is acknowledged. Flush busy in the
+core status is high from the copy until every ring has completed.
+
+Tile
+----
+
+Lattice
+~~~~~~~
+
+A tile matches one stabilizer type of one patch. Its 24 ancillas are the
+checks of a rotated distance-7 code. For type X, data qubits are at
+``(i, j)``, with ``i`` and ``j`` from 0 to 6, and check ``(a, b)`` covers the
+data qubits ``(a, b)``, ``(a, b+1)``, ``(a+1, b)`` and ``(a+1, b+1)`` that
+exist. The X checks are the faces with ``a + b`` even for ``a, b`` from 0 to
+5, and the weight-2 faces ``(-1, b)`` for b = 1, 3, 5 and ``(6, b)`` for
+b = 0, 2, 4. Ancilla ``n`` is row ``r = n div 3`` (``r = a + 1``) and column
+``k = n mod 3``, with ``b = 2k + 1`` in even rows and ``b = 2k`` in odd rows.
+The Z checks use the same numbering on the transposed lattice, so both types
+give the same graph and one tile serves both.
+
+Two ancillas share a spatial edge when they share a data qubit. These are the
+diagonal neighbours ``(r ± 1, b ± 1)`` that exist, up to four. A data qubit in
+column 0 or 6 belongs to one check only, which gives that check a boundary
+edge. Parallel boundary edges of one check are merged, so ancillas 2, 8, 14
+and 20 (even rows, k = 2, east side) and 3, 9, 15 and 21 (odd rows, k = 0,
+west side) each own one boundary edge. The 24 ancillas have 35 spatial
+edges.
+
+.. list-table:: Neighbour directions
+   :header-rows: 1
+
+   * - Code
+     - Direction
+   * - 0
+     - self
+   * - 1
+     - up-left, ``(r-1, b-1)``
+   * - 2
+     - up-right, ``(r-1, b+1)``
+   * - 3
+     - down-left, ``(r+1, b-1)``
+   * - 4
+     - down-right, ``(r+1, b+1)``
+   * - 5
+     - time-back, same ancilla in the slot holding the previous round
+   * - 6
+     - time-forward, same ancilla in the slot holding the next round
+
+Window
+~~~~~~
+
+The tile holds ``WINDOW_DEPTH`` (D) slots of 24 nodes. Node ``n = 24s + a``
+is ancilla ``a`` in slot ``s``, so a node index is 7 bits. Slots are used
+in cyclic order. The tile keeps the oldest slot and the number of occupied
+slots. A new round goes into slot ``(oldest + occupied) mod D``.
+
+Edge ownership:
+
+* A spatial edge is owned by its endpoint in the lower row. Its weight is
+  the spatial weight of the slot.
+* A boundary edge is owned by its ancilla. Its weight is the spatial weight
+  of the slot.
+* The time-like edge from slot ``s`` to slot ``(s+1) mod D`` is owned by the
+  node in slot ``s``. Its weight is that node's time-like weight, loaded with
+  the round in slot ``s``. The weights stored with round ``t`` belong to the
+  edges between rounds ``t`` and ``t+1``.
+* The time-like edge from slot ``s`` is live only when slots ``s`` and
+  ``(s+1) mod D`` are occupied and ``(s+1) mod D`` is not the oldest slot.
+  The edge from the newest slot to the oldest is open: no growth, root or
+  parity crosses it.
+
+Each owned edge has an 8-bit growth. An edge is full when it is live (spatial
+and boundary edges of an occupied slot are always live) and its growth is at
+least its weight.
+
+Round
+~~~~~
+
+A round of the tile has up to three phases.
+
+1. Load. The tile accepts four words on ``wl_*`` into the new slot. The
+   slot's nodes take their time-like weights from words 0 to 2 and their
+   defects, the round number and the slot's spatial weight from word 3. The
+   growth of every edge owned by the slot is cleared. ``wl_ready`` is high
+   only in the idle state and during the load, and never while ``cfg_flush``
+   is high.
+2. Grow, described below, over all occupied slots.
+3. Pair. If the window now holds D rounds, or during a flush, the defects of
+   the oldest slot are paired and the slot is freed.
+
+During a flush, a round starts with no load. The tile starts a flush round
+when it is idle, ``cfg_flush`` is high and at least one slot is occupied.
+
+``st_busy`` is high from the first accepted load word (or the start of a
+flush round) to the end of the pair phase, and also while ``cfg_flush`` is
+high and a slot is occupied. A round's cycle count is its ``st_busy`` time
+when it began with a load.
+
+Grow phase
+~~~~~~~~~~
+
+Each node holds its defect ``D``, root ``R`` (a node index), parent
+direction ``P``, subtree parity ``Q``, subtree boundary flag ``B`` and
+cluster-odd flag ``O``. A node's boundary contact ``bnd`` is 1 when its
+boundary edge is full. A neighbour across a full edge is linked.
+
+In cycle 0 of the grow phase every node of an occupied slot restarts: R = n,
+P = self, Q = D, B = bnd, O = D and not bnd. Nodes of free slots keep R = n,
+P = self and Q = B = O = 0, and have no live edges. Edge growth is kept, so
+clusters re-form within their diameter and no stale root survives in a
+reused slot.
+
+In each later cycle, every node updates from the values of the cycle before:
+
+* ``R' = min(R, R of every linked neighbour)``. If ``R'`` is less than R,
+  ``P'`` is the direction of the linked neighbour with root ``R'`` and the
+  lowest direction code. Otherwise R and P are kept.
+* ``Q' = D xor`` the Q of every linked neighbour whose P points at this node.
+* ``B' = bnd or`` the B of every linked neighbour whose P points at this node.
+* ``O' = Q and not B`` if P is self, otherwise the O of the neighbour that P
+  points at.
+
+The state at the end of cycle ``c`` is computed from the state and the full
+edges at the end of cycle ``c-1``. Cycle ``c`` is quiet when no node's R, P,
+Q, B or O changed in it. Cycle 0 is never quiet. A quiet cycle in which no
+edge grew is a fixed point, because the update depends only on the state and
+the full edges.
+
+Growth is allowed only after a fixed point. The controller sees the state of
+cycle ``c`` in cycle ``c+1`` and decides:
+
+* Cycle ``c+2`` grows if cycle ``c`` was quiet, some node had O = 1 at the
+  end of cycle ``c``, and neither cycle ``c`` nor cycle ``c+1`` grows.
+* The grow phase ends after cycle ``c+1`` as settled if cycle ``c`` was
+  quiet, no node had O = 1 at the end of cycle ``c``, and cycle ``c`` did not
+  grow.
+* The grow phase ends after cycle 191 as overrun if it has not ended before.
+
+In a growing cycle ``c``, each owned edge that is live and not full at the
+end of cycle ``c-1`` adds ``GROW_STEP`` times the number of its endpoints
+with O = 1 at the end of cycle ``c-1`` to its growth, saturating at 255. A
+boundary edge counts only its ancilla. ``GROW_STEP`` is 8. The merge update
+of a growing cycle is made as in any other, from the edges before the growth.
+
+An overrun round raises ``st_overrun`` for one cycle, and its pairs carry
+the overrun flag.
+
+Pair phase
+~~~~~~~~~~
+
+The ancillas of the oldest slot ``L`` are taken in order 0 to 23. For each
+node ``n`` with D = 1, the partner is the lowest-indexed node ``m`` other
+than ``n`` with D = 1 and the same root, in any slot. If one exists, the pair
+``(n, m)`` is sent and both defects are cleared. Otherwise ``n`` is paired
+with the boundary and its defect is cleared. Defects cleared in other slots
+stay cleared for the rest of their rounds. Each defect takes 2 cycles, and
+the phase stalls while the tile's pair FIFO is full. The slot is then freed
+and its defects cleared.
+
+The pair FIFO holds 24 entries and drains onto ``pr_*`` at one pair a cycle.
+
+.. list-table:: Pair word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:29]``
+     - tile, ``2p + t`` (``cfg_tile_id``)
+   * - ``[28:23]``
+     - round of defect A, the low 6 bits of the round number in slot L
+   * - ``[22:18]``
+     - ancilla of defect A
+   * - ``[17:12]``
+     - round of defect B (that of A for the boundary)
+   * - ``[11:7]``
+     - ancilla of defect B, 31 for the boundary
+   * - ``[6]``
+     - 0
+   * - ``[5]``
+     - 0
+   * - ``[4]``
+     - 0
+   * - ``[3]``
+     - B is in another round
+   * - ``[2]``
+     - paired during a flush
+   * - ``[1]``
+     - the round's grow phase overran
+   * - ``[0]``
+     - boundary
+
+Pair collection
+---------------
+
+``pair_collect`` takes pairs from the eight tiles into a 16-entry FIFO that
+drives ``pr_*``. A round-robin arbiter grants one tile a cycle, starting after
+the last tile granted, so each tile with a pair waiting is granted at least
+once in eight cycles. The order of pairs from one tile is kept. The order
+between tiles is not specified.
+
+Registers and crossings
+-----------------------
+
+The fabric domain holds the register map of the interface specification:
+eight spatial weights, 192 calibrated weights (index ``24(2p + t) + a``),
+control (``enable``, ``flush``), commands (apply, snapshot) and status.
+
+Software writes weights and control and then writes the apply command. The
+request crosses to the core through a synchronizer. When the core sees it,
+it holds ``ro_ready`` low at the next cycle in which no patch is inside a
+round, waits until the weight pipeline and write bus are empty, copies every
+weight and control bit into its shadow registers in one cycle, and raises its
+acknowledge. The fabric then lowers the request, the core lowers the
+acknowledge, and the apply is complete. The weight and control registers are
+stable from the request until the acknowledge returns, because writes to them
+get an ERROR response while an apply is pending.
+
+The core holds an apply-needed flag, set by core reset and cleared by a copy.
+Its synchronized level makes the fabric start an apply whenever it is high
+and no apply is pending, so a core reset of any width is followed by an
+apply.
+
+Core status (counters, largest round time per tile, largest weight-path
+latency, flush busy) is read through a snapshot. The snapshot command
+crosses to the core, which copies its status into snapshot registers and
+acknowledges in the same 4-phase way. The fabric reads the snapshot
+registers as qualified data once the acknowledge is seen.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - weight and control registers to the core shadow
+     - qualified by the synchronized apply request
+   * - apply request and acknowledge, snapshot request and acknowledge,
+       apply-needed, core in reset
+     - two-stage synchronizer
+   * - core snapshot to fabric
+     - qualified by the synchronized snapshot acknowledge
+   * - TAP MBIST run to core, MBIST done to TAP
+     - two-stage synchronizer
+   * - MBIST fail flags to TAP
+     - qualified by the synchronized done
+   * - ``rst_n``
+     - reset synchronizer
+
+MBIST
+-----
+
+``mbist_ctrl`` runs March C- on all eight SRAMs in parallel at the core
+clock: ``up(w0)``, ``up(r0, w1)``, ``up(r1, w0)``, ``down(r0, w1)``,
+``down(r1, w0)``, ``up(r0)``, once with a solid background (all zeros) and
+once with a checkerboard (``0x5555...5555`` at even addresses and its
+complement at odd ones). "0" is the background and "1" its complement. Each
+collar compares its read data with the expected word locally and keeps a
+sticky fail flag. Only a command, an address, a background, a data sense and
+a fail bit cross the spine.
+
+The TAP (IEEE 1149.1, 4-bit instruction register) has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - ``0001``
+     - 32 bits, ``0x0DEC0A57``
+   * - MBIST_CTRL
+     - ``1000``
+     - 1 bit: run
+   * - MBIST_STATUS
+     - ``1001``
+     - 10 bits: ``[0]`` done, ``[1]`` any fail, ``[9:2]`` fail of SRAM 0 to 7
+   * - BYPASS
+     - ``1111`` and every unused code
+     - 1 bit
+
+Writing run = 1 enters MBIST. ``ro_ready`` falls, and the collars switch to
+the BIST port only when the weight pipeline, write bus, ring controllers and
+tile loads are idle. The test then runs once, and done rises. Writing run = 0
+leaves MBIST. The collars switch back, and the tiles, rings and readout state
+are reset as by a core reset. The shadow registers and core status are kept,
+so no apply is needed.
+
+Scan
+----
+
+Each tile has four scan chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
+The top brings them to its ports as chains ``4t + c``. The top's own flops
+form five ``clk`` chains (``[36:32]``) and three ``hclk`` chains
+(``[39:37]``). The TAP and the reset synchronizers are outside scan, and no
+chain ends on a synchronizer's first stage. ``test_mode`` bypasses the reset
+synchronizer, so the core reset is controlled from ``rst_n`` in test. The
+clock gates are enabled while ``scan_en`` is high.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``round_cycles``
+     - the most cycles any tile took for one round in the burst workload
+     - 256
+   * - ``accept_cycles``
+     - the most cycles from a round's first beat to its last over the first
+       32 rounds of the burst workload, with ``ro_valid`` held high
+     - 24
+   * - ``weight_latency_cycles``
+     - the largest weight-path latency in a run without contention
+     - 20
