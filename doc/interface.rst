@@ -92,6 +92,10 @@ Top ports
      - ``clk``, ``hclk``
      - chains ``4t + c`` of tile ``t``; ``[36:32]`` core; ``[39:37]`` fabric
 
+The optional AHB-Lite signals ``hburst``, ``hprot`` and ``hmastlock`` are
+not ports. The slave takes every transfer of a burst as a transfer of its
+own.
+
 Tile ports
 ----------
 
@@ -146,14 +150,43 @@ and outputs come straight from flops.
      -
      - scan
 
+Ports during reset
+------------------
+
+A reset of one domain alone changes only the ports of that domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Ports
+   * - ``rst_n`` low
+     - ``ro_ready`` and ``pr_valid`` are 0 from the moment ``rst_n`` falls.
+       ``ro_ready`` stays 0 after release until the apply that follows the
+       reset is acknowledged. ``pr_ready`` and beats offered on ``ro_*``
+       are ignored.
+   * - ``hresetn`` low
+     - ``hreadyout`` is 1 and ``hresp`` is OKAY, as AHB-Lite requires. If
+       ``hresetn`` rises before the weight and control registers have
+       cleared, the first transfer after it waits, with ``hreadyout`` low,
+       until they have.
+   * - ``trst_n`` low
+     - ``tms`` and ``tdi`` are ignored and the TAP is held in
+       Test-Logic-Reset.
+
+Inside the tile, ``rst_n`` is synchronous. From the first rising edge of
+``clk`` at which it is low, ``wl_ready``, ``pr_valid``, ``st_busy`` and
+``st_overrun`` are 0.
+
 Register map
 ------------
 
 Every register is 32 bits at a word address. Only word transfers
 (``hsize`` = 2) are accepted. A transfer of another size, to an unmapped
 address, or a write to a read-only register gets an ERROR response and has
-no effect. Reads have no wait states. An ERROR response takes two cycles,
-as AHB-Lite defines.
+no effect. Reads and writes have no wait states, apart from the wait after a
+short fabric reset (see Ports during reset). An ERROR response takes two
+cycles, as AHB-Lite defines.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +231,8 @@ as AHB-Lite defines.
      - SNAP_ROUNDS
      - RO
      - 0
-     - rounds stored in the rings since core reset
+     - entries made valid, summed over the eight rings, since core reset
+       (a complete round of one patch counts 2)
    * - ``0x024``
      - SNAP_ERRORS
      - RO
@@ -237,6 +271,12 @@ as AHB-Lite defines.
      - calibrated weights, index ``4k + j`` in ``[8j+7:8j]`` of word ``k``;
        index ``24(2p + t) + a``
 
+A transfer is taken at a rising edge of ``hclk`` with ``hsel`` and
+``hready`` high and ``htrans`` NONSEQ or SEQ. IDLE and BUSY transfers get
+an OKAY response with no wait state and have no effect. Bits that the table
+does not name read as 0, and writes to them are ignored. A write to COMMAND
+with neither bit set gets OKAY and has no effect.
+
 Counters saturate at their largest value. Snapshot registers show the core
 status at the last completed snapshot and reset with ``rst_n`` of the core.
 
@@ -256,8 +296,21 @@ Requests that meet
      - ERROR
    * - snapshot command while a snapshot is pending
      - ERROR
+   * - read of a SNAP register while a snapshot is pending or the core is in
+       reset
+     - ERROR, because the core may be changing the snapshot
    * - apply needed and no apply pending
      - the fabric starts an apply by itself
+   * - apply needed while software writes CTRL, SPATIAL or CAL
+     - a write that finds an apply pending in the first cycle of its data
+       phase gets ERROR; a write whose data phase began earlier is made and
+       is copied by that apply
+   * - apply and snapshot in one write to COMMAND
+     - both start, unless either would get ERROR alone, in which case the
+       write gets ERROR and neither starts
+   * - snapshot command while an apply is pending
+     - accepted; the two handshakes are independent and may complete in
+       either order
    * - apply against a round in progress
      - the core lowers ``ro_ready`` at the next round boundary of every
        patch and copies once the weight pipeline is empty

@@ -76,8 +76,9 @@ A reset of one domain alone has these effects:
        was waiting when it sees the synchronized request fall. The core keeps
        its shadow registers and goes on decoding.
    * - ``trst_n``
-     - The TAP returns to Test-Logic-Reset with IDCODE selected. A running
-       MBIST goes on, and its result can be read after the TAP leaves reset.
+     - The TAP returns to Test-Logic-Reset with IDCODE selected. The run bit
+       clears, so a running MBIST is left as when run = 0 is written. Done and
+       the fail flags are kept until the next run.
 
 Modes are ``func``, ``shift`` and ``mbist``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and ``clk`` and ``hclk`` run at 10 ns from the tester. In
@@ -119,9 +120,11 @@ A change of round number is a beat whose ``ro_round`` differs from the
 patch's last round number. At a change, in ``prime`` or ``run``, the beat
 count restarts at 0 and two errors are checked:
 
-* the beat count was not 0, so the last round was incomplete. The
-  incomplete-round counter increments. The incomplete round is never stored,
-  but the hard decisions of its beats are kept.
+* the beat count was not 6, so the last round was incomplete. The
+  incomplete-round counter increments. The hard decisions of its beats are
+  kept. A round is stored per tile: the X tile's entry becomes valid when
+  beats 0 to 2 have been accepted and the Z tile's when beats 3 to 5 have, so
+  a tile whose three beats did not all arrive keeps its entry invalid.
 * in ``run`` only, the new round number is not the last one plus 1 (modulo
   256). The sequence counter increments. The new round is stored and decoded
   like any other.
@@ -214,7 +217,9 @@ Write bus and rings
 Each accepted beat of a stored round becomes one word on the write bus: 64
 weight bits, the beat's 8 defect bits, the word index (beat mod 3), the round
 number, and one write enable for the ring of tile ``2p + t``. The bus runs
-east along the spine with a register slice after tile columns 1 and 3.
+east along the spine. It passes two register slices, one for every two tile
+columns, so a word reaches every ring controller at most three cycles after
+it leaves the weight unit.
 
 Each ring controller addresses its SRAM with its own write pointer and read
 pointer of 6 bits (an entry of 4 words at ``{entry, word}``), so a round
@@ -296,7 +301,10 @@ window is empty. The controller lowers ``cfg_flush`` once ``st_busy`` is low
 at least 4 cycles after raising it. Entries written after the flush point
 stay in the ring and are loaded after the flush. The fabric clears ``flush``
 in CTRL when the apply that carried it is acknowledged. Flush busy in the
-core status is high from the copy until every ring has completed.
+core status is high from the copy until every ring has completed. A flush
+applied while one is busy moves each ring's flush point to its write
+pointer, and flush busy stays high until every ring has retired all entries
+before its latest point.
 
 Tile
 ----
@@ -490,7 +498,8 @@ Pair collection
 ---------------
 
 ``pair_collect`` takes pairs from the eight tiles into a 16-entry FIFO that
-drives ``pr_*``. A round-robin arbiter grants one tile a cycle, starting after
+drives ``pr_*``. Each tile's pairs first pass a two-entry register slice
+beside the tile. A round-robin arbiter grants one tile a cycle, starting after
 the last tile granted, so each tile with a pair waiting is granted at least
 once in eight cycles. The order of pairs from one tile is kept. The order
 between tiles is not specified.
@@ -575,6 +584,8 @@ The TAP (IEEE 1149.1, 4-bit instruction register) has:
      - ``1111`` and every unused code
      - 1 bit
 
+Capture-IR loads ``0001``. ``tdo`` is 0 outside Shift-IR and Shift-DR.
+
 Writing run = 1 enters MBIST. ``ro_ready`` falls, and the collars switch to
 the BIST port only when the weight pipeline, write bus, ring controllers and
 tile loads are idle. The test then runs once, and done rises. Writing run = 0
@@ -612,3 +623,549 @@ Figures
    * - ``weight_latency_cycles``
      - the largest weight-path latency in a run without contention
      - 20
+
+Sizing
+------
+
+The node sets the size of the tile. It holds about 45 flops (defect, root,
+parent, parity, the boundary and odd flags, its time-like weight and the
+growth of the edges it owns) and a three-level tree of pairwise compares
+for the least root. A tile holds ``24 D`` nodes beside a control, load and
+pair unit of about 4,000 cells, so its count is about ``24 D n + 4,000`` for
+a node of ``n`` cells.
+
+The first synthesis runs one node alone, then the tile, then the top.
+``WINDOW_DEPTH`` is then set to the value from 3 to 5 whose tile comes
+nearest the planned count in the table below, and the tile outline and the
+die are sized from that synthesis. The planned counts of the tile and of
+the top's own logic are held by the project's own cell count after
+synthesis. The ``cells`` limit of the sign-off is a ceiling against runaway
+synthesis and is not the plan.
+
+The first synthesis has not been run yet, so none of the measured values
+below exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - First synthesis
+   * - node
+     - 230 cells
+     - not yet measured
+   * - ``WINDOW_DEPTH``
+     - 4
+     - not yet chosen
+   * - tile
+     - 26,000 cells
+     - not yet measured
+   * - top's own logic
+     - 16,000 cells
+     - not yet measured
+
+The design review expects a node of 300 to 465 cells (Design review,
+DR-9), which would make depth 3 the nearest. The floorplan below is derived
+from the plan and is redone from the measured cell area.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is an L, a rectangle with a notch cut from the corner where its
+spine edge meets its east edge. The notch holds the tile's SRAM, which
+belongs to the top, with a 2 um halo on every side, and a strip of collar
+cells between the SRAM's pin edge and the tile. The SRAM keeps its own
+orientation, so its pin edge (the west edge, pins on M4) faces the notch's
+inner vertical edge across the collar, as the reference on MBIST physical
+implementation asks in its section on collar placement. In the tile's
+coordinates, x runs from its west edge and y from its spine edge.
+
+The rows lie 1.08 um (four rows) inside the outline, and the rows beside
+the notch end the same distance short of it. The utilization of 58% is the
+cell area over the area of these rows. Before synthesis, the cell area is
+estimated from an average ASAP7 cell of 0.14 um². About one cell in five
+of the tile is a scan flop (``SDFHx1_ASAP7_75t_L``, 1.35 x 0.27 um) and the
+others are gates of 4 to 9 sites, about 0.085 um² on average.
+
+.. list-table:: Tile outline at the plan
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - cell area
+     - 3,640 um²
+     - 26,000 cells at 0.14 um²
+   * - area of the rows
+     - 6,276 um²
+     - cell area at 58%
+   * - notch
+     - 24.0 x 46.0 um (1,104 um²)
+     - SRAM 16.72 x 42.0 um, halo of 2 um round it, collar strip 3.28 um
+   * - height
+     - 68.04 um
+     - 252 rows of 0.27 um, set by the lattice below
+   * - width
+     - 114.21 um
+     - rows 65.88 um high, less the notch, give the area of the rows
+   * - utilization as drawn
+     - 58.0%
+     - 6,278 um² of rows
+
+Once synthesis has run, its cell area replaces the estimate. The height
+and the notch stay, and the width takes up the difference.
+
+The L is drawn as a rectangular die with rows, power grid and routing kept
+out of the notch. The abstract carries the L as its outline and has no
+obstruction over the notch.
+
+Node placement
+~~~~~~~~~~~~~~
+
+The nodes are placed as the ancilla lattice. The ``D`` nodes of one
+ancilla form a group, with time neighbours side by side. Ancilla ``(r, b)``
+(lattice row ``r`` from 0 to 7, data column ``b`` from 0 to 6, see Tile) has
+its group centred at ``x = (r + 1/2) p_x`` and ``y = (b + 1) p_y`` from the
+lower left corner of the rows. A group spans one pitch in x and two in y, so
+every spatial neighbour ``(r ± 1, b ± 1)`` is one diagonal step away.
+
+The lattice region is 8 pitches by 7 and is sized to the groups, which need
+5,310 um² at the plan (22,000 cells at 0.14 um², at 58%). Each lattice row
+has three groups of two pitches and one free pitch at alternate ends, which
+the placer fills from the neighbouring groups. Over the full height of the
+rows this gives ``p_y`` = 9.41 um and ``p_x`` = 10.08 um, a lattice region
+80.6 um wide. Neighbouring groups are then 13.8 um apart, centre to centre.
+
+The control, load and pair unit takes the rest of the rows, which is a
+column 7.45 um wide between the lattice and the notch and the arm beside
+the notch (24.0 x 19.88 um), 968 um² together. It lies next to the
+weight-load pins and the pair pins. The group positions are soft placement
+guides, not fences.
+
+Tile pins
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``clk``, ``rst_n``
+     - spine edge, midway between the west edge and the notch
+     - M3
+   * - ``scan_*``, ``test_mode``, ``cfg_*``, ``st_*``
+     - spine edge, west of the clock pin
+     - M3
+   * - ``pr_*``
+     - spine edge, between the clock pin and the notch
+     - M3
+   * - ``wl_valid``, ``wl_ready``, ``wl_data``, ``wl_last``
+     - the notch's inner vertical edge, facing the collar
+     - M4
+   * - ``VDD``, ``VSS``
+     - the tile's M6 straps
+     - M6
+
+The tile routes signals on M1 to M6 and leaves M7 to the top.
+
+Top
+~~~
+
+The top places the tiles in two rows of four, with column ``p`` holding
+patch ``p``: tile ``2p`` (X) in the upper row and tile ``2p + 1`` (Z) in
+the lower row. The lower row is mirrored about the x axis, so every tile's
+spine edge and notch face the spine, which runs west to east between the
+rows. The SRAMs of a column then face each other across the spine, with
+their two ring controllers between them.
+
+The die follows from the tile's outline, of width ``W``.
+
+.. list-table:: Top sizes
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - channel between columns
+     - 10.0 um
+     - plain, for the south-edge signals on M3 and M5
+   * - margins
+     - 8.0 um west and east, 7.0 um north and south
+     - port buffers and pin access
+   * - spine
+     - 20.0 um high
+     - see below
+   * - die width
+     - ``4 W + 46`` um, 502.84 um at the plan
+     - four tiles, three channels and two margins
+   * - die height
+     - 170.08 um
+     - two tiles, the spine and two margins
+
+.. list-table:: Placement, lower left corner before snapping
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x (um)
+     - y (um)
+   * - tile ``2p``
+     - R0
+     - ``8 + p (W + 10)``
+     - 95.04
+   * - tile ``2p + 1``
+     - MX
+     - ``8 + p (W + 10)``
+     - 7.00
+   * - SRAM of tile ``2p``
+     - R0
+     - its tile's x ``+ W - 18.72``
+     - 97.04
+   * - SRAM of tile ``2p + 1``
+     - MX
+     - its tile's x ``+ W - 18.72``
+     - 31.04
+
+The floorplan script snaps every origin to the row and site grid, finds
+each instance by query and checks that every SRAM and its halo lie inside
+their notch.
+
+The spine holds the top's logic outside the collars, about 14,000 cells or
+2,000 um² of cell area, so on average its cells fill a fifth of it. Its
+height is set by the register cluster at its west end (the fabric's and the
+core's copies of the weights, about 3,200 flops with their muxes), which at
+58% takes about 125 um of a 20 um spine, and by the buses that run along
+it. The congestion map of the first placed top confirms the height.
+
+From west to east, the spine holds the readout interface and the weight
+unit beside the readout pins, the shadow and fabric registers with the
+AHB-Lite slave, the MBIST controller and the TAP at the middle, and pair
+collection at the east edge. The write bus runs along its whole length, and
+the ring controllers of each column sit between that column's two notches.
+A register slice of each tile's pair stream sits beside the tile's pair
+pins, so that every path across a tile port stays local. The MBIST bus is a
+star from the middle to a register slice at the centre of columns 0 and 1
+and of columns 2 and 3, with a chain inside each pair of columns, as the
+reference on MBIST physical implementation recommends in its section on the
+shared bus.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``clk``, ``rst_n``, ``ro_*``
+     - west, centred on the spine
+     - M4
+   * - ``pr_*``
+     - east, centred on the spine
+     - M4
+   * - ``hclk``, ``hresetn``, AHB-Lite
+     - south, centred on the west half
+     - M5
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - south, middle
+     - M5
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south, centred on the east half
+     - M5
+
+The top routes signals up to M7, and M7 crosses the tiles. Signals from the
+south edge reach the spine through the channels and on M7 over the lower
+row.
+
+Clocking
+--------
+
+The core clock enters at the west edge on the spine's centre line and runs
+east along a trunk of clock buffers in the spine. The trunk has a tap
+opposite each column's clock pins. Each tile's clock pin sits on its spine
+edge, midway between its west edge and its notch, and mirroring keeps it at
+the same x in both rows, so the two tiles of a column are the same distance
+from their tap.
+
+The top's tree is balanced to the tiles' insertion delay. Each tile clock
+pin is a sink that carries the tile's own insertion delay, taken from the
+tile's timing view, and the top's registers are clocked at the same time as
+the tiles' registers. The SRAM clock pins are left off the tree while it is
+built and then join the register tree beside their collar, so that each
+SRAM is clocked with its collar and not by a separate macro tree.
+
+``hclk`` enters on the south edge and serves only the fabric registers and
+the AHB-Lite slave at the west of the spine. ``tck`` enters at the middle
+of the south edge and serves only the TAP. No clock is divided.
+
+No clock mux exists. MBIST runs on the core clock, so the collars switch
+only the SRAM's address, data and enables. In scan shift the tester drives
+``clk`` and ``hclk`` through the same pins and trees. Every chain holds
+flops of one clock, so no lock-up latch is needed, and every clock gate is
+enabled while ``scan_en`` is high.
+
+Power grid
+----------
+
+The grid is derived from the bump array down. It is fixed at the floorplan
+and stays unchanged through closure. Bumps lie on a 50 um grid centred on
+the die (10 columns by 4 rows at the plan) and carry VDD and VSS in a
+checkerboard, with VDD at the lower left bump. Each rail's nearest bumps
+are therefore 70.7 um apart on the diagonal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+     - Straps
+   * - bump
+     -
+     - VDD and VSS pads of 16 um
+     - one pad per grid point
+   * - M9
+     - vertical
+     - power only
+     - 1.6 um wide, VDD and VSS alternating 2.5 um apart, each pair centred
+       on a column of bumps
+   * - M8
+     - horizontal
+     - power only
+     - as M9, centred on the rows of bumps
+   * - M7
+     - vertical
+     - power and the top's signals
+     - 0.544 um wide, VDD and VSS each every 10 um, over tiles and spine
+   * - M6, M5
+     - horizontal, vertical
+     - the top's straps outside the tiles
+     - every 4.32 um (M6) and 2.16 um (M5)
+   * - M6, M5
+     - horizontal, vertical
+     - the tile's straps, and its pins on M6
+     - every 10.8 um (M6) and 5.4 um (M5)
+   * - M2, M1
+     - horizontal
+     - follow-pin rails
+     - every row
+
+Each net has an M9 strap every 5 um, so a 16 um pad covers three straps of
+its own net and lands only on those, and every bump feeds straps of its own
+net. M8 and M9 carry no signal. The M7 straps reach the tiles' M6 pins at
+every crossing and the top's M5 and M6 straps, which also cross each
+SRAM's M4 supply pins. The M7 straps take about 13% of its tracks, and the
+tile's M5 and M6 straps about 7% of theirs each, which leaves the node mesh
+its routing.
+
+The limit of 3% static drop per rail holds at 1.25 times the power of the
+burst workload. Static drop is proportional to current, so at the
+workload's power the limit is 3% / 1.25 = 2.4%, which is 15.1 mV of the
+0.63 V supply at the SS corner. It is shared between the levels, because
+their drops add.
+
+.. list-table:: IR-drop budget at the burst workload's power
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Share
+     - Drop
+   * - top
+     - bumps to the tile's M6 pins and to the spine's cells
+     - 1.8%
+     - 11.3 mV
+   * - tile
+     - M6 pins to the tile's cells
+     - 0.6%
+     - 3.8 mV
+
+The top takes the larger share because its current spreads from bumps
+70.7 um apart through M9 and M8, while the tile's current travels at most
+5 um along its M6 straps to the nearest M7 strap of its net. The drop is
+analysed at the top for each of the eight tile placements, with every tile
+at its own activity from the burst workload and 3 mW for each SRAM. The
+part of each result that comes from the SRAM's power rests on that figure
+and is an estimate.
+
+Timing budgets
+--------------
+
+Setup is timed at the SS corner (0.63 V, 100 C) and hold at SS and FF, with
+parasitics extracted from the layout. Every clock has an uncertainty of
+40 ps for setup and 10 ps for hold. Cells and nets have 5% derates, early
+and late. The SRAM has only a typical view and is derated by 10%, so every
+path to or from an SRAM pin is an estimate. SLVT cells are at most 28% of
+the cells of each level, and LVT is unrestricted.
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output is loaded
+with 10 fF. Delays count from the mean clock arrival at the registers, and
+every minimum delay is 0.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Modes
+     - Input delay
+     - Output delay
+   * - ``ro_valid``, ``ro_data``, ``ro_patch``, ``ro_round``, ``pr_ready``
+     - ``clk``
+     - func, mbist
+     - 0.50 ns
+     -
+   * - ``ro_ready``, ``pr_valid``, ``pr_data``
+     - ``clk``
+     - func, mbist
+     -
+     - 0.625 ns
+   * - ``hresetn`` and the AHB-Lite inputs
+     - ``hclk``
+     - func, mbist
+     - 2.2 ns
+     -
+   * - AHB-Lite outputs
+     - ``hclk``
+     - func, mbist
+     -
+     - 2.2 ns
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - all
+     - 16 ns (40% of 40 ns)
+     -
+   * - ``tdo``
+     - ``tck``
+     - all
+     -
+     - 16 ns (40% of 40 ns)
+   * - every port clocked by ``clk`` or ``hclk``, scan ports included
+     - ``clk`` or ``hclk``, by chain or interface
+     - shift
+     - 4.0 ns (40% of 10 ns)
+     - 4.0 ns (40% of 10 ns)
+
+``tdo`` is launched on the falling edge of ``tck`` and is captured outside
+on the rising edge. ``scan_en`` and ``test_mode`` are set by case analysis
+in every mode, 0 in func and mbist and 1 in shift.
+
+Every tile port is registered inside the tile, and the top drives and
+captures every tile port from a register beside it.
+
+.. list-table:: Tile port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+   * - every port but ``clk`` and ``test_mode``
+     - func
+     - 0.60 ns
+     - 0.60 ns
+   * - every port but ``clk`` and ``test_mode``
+     - shift
+     - 4.0 ns
+     - 4.0 ns
+
+The inside of the tile thus has 0.65 ns of the core period between a pin
+and its register, and the top has 0.60 ns on its side.
+
+Crossings between ``clk``, ``hclk`` and ``tck``, and the paths from the
+asynchronous inputs ``rst_n`` and ``trst_n``, are bounded by
+``set_max_delay`` of 1.25 ns with the clock latency ignored, and have no hold
+check. Every crossing is synchronized or qualified by a synchronized signal,
+which takes at least two cycles of the receiving clock, so a bound of one
+core period keeps qualified data stable when it is sampled. The long paths
+of the top (write bus, pair collection, MBIST bus) are cut by register
+slices, not by exceptions.
+
+The merge step is the tile's tightest loop: a least-of-seven tree of node
+indices between groups 13.8 um apart, which stays one cycle. The abstract
+hides the paths inside the tiles, so a flat timing run over both levels'
+netlists is made from the first full pass.
+
+Test
+----
+
+The scan chains are those listed under Scan. They are stitched after
+synthesis, by clock domain, and hold at most about 1,500 flops each. At the
+plan a tile has about 5,400 flops, about 1,350 to a chain. A load through
+the longest chain then takes 15 us at the shift period. A shift simulation
+of the final netlist passes a pattern through every chain and checks that
+it leaves after the chain's length.
+
+MBIST is run through the TAP.
+
+.. list-table:: MBIST through JTAG
+   :header-rows: 1
+
+   * - Step
+     - TAP action
+   * - reset
+     - ``trst_n`` low, or five cycles with ``tms`` high
+   * - start
+     - load MBIST_CTRL in the instruction register, shift in run = 1
+   * - wait
+     - load MBIST_STATUS, capture and shift until done reads 1
+   * - result
+     - any fail and the fail bit of each SRAM, from the same shift
+   * - leave
+     - load MBIST_CTRL, shift in run = 0
+
+March C- makes 10 accesses an address, so one background takes at least
+2,560 cycles and the two take at least 5,120, 6.4 us at the core clock.
+
+The testbench drives the decoder's ports only and checks every pair on
+``pr_data`` against the reference model, pair for pair within each tile. It
+reads the test cases that the model generates, each a set of register
+writes, input beats and expected pairs per tile. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content and checks
+   * - ``burst_workload``
+     - every node of all eight tiles growing at once, ``ro_valid`` held
+       high long enough to fill the rings; no round lost; prints
+       ``round_cycles`` and ``accept_cycles``; gives the activity for power
+   * - ``latency``
+     - rounds far enough apart that nothing contends; prints
+       ``weight_latency_cycles``
+   * - ``random``
+     - the random cases, with random gaps on ``ro_valid`` and stalls on
+       ``pr_ready``
+   * - ``model_cases``
+     - the directed cases of the model
+   * - ``backpressure``
+     - ``pr_ready`` held low until the rings fill and ``ro_ready`` falls,
+       then released; no pair lost or repeated
+   * - ``malformed``
+     - incomplete rounds, extra beats and jumps of the round number; the
+       error counters and the rounds stored
+   * - ``flush_full``
+     - a flush with the rings full; every defect of every round paired
+       exactly once
+   * - ``registers``
+     - reset values, access types and the requests that meet of the
+       interface specification
+   * - ``jtag_mbist``
+     - IDCODE, BYPASS and a full MBIST through the TAP without traffic
+   * - ``mbist_traffic``
+     - MBIST entered over live traffic, then traffic resumed and checked
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-patch and mid-pair, including a pulse of one
+       cycle; a beat offered in the first cycle after release; the automatic
+       apply
+   * - ``reset_fabric_tap``
+     - ``hresetn`` alone in mid-traffic and during a pending apply, with a
+       write and a read in the first cycle after it; ``trst_n`` alone
+
+The figures are defined under Figures. ``weight_latency_cycles`` is printed
+by the latency run alone, because the sign-off takes the largest value over
+all runs and the other runs have contention. Round time and weight-path
+latency are read from the snapshot registers over AHB-Lite.
