@@ -278,7 +278,7 @@ does not name read as 0, and writes to them are ignored. A write to COMMAND
 with neither bit set gets OKAY and has no effect.
 
 Counters saturate at their largest value. Snapshot registers show the core
-status at the last completed snapshot and reset with ``rst_n`` of the core.
+status at the last completed snapshot and clear while the core is in reset.
 
 Requests that meet
 ------------------
@@ -296,9 +296,11 @@ Requests that meet
      - ERROR
    * - snapshot command while a snapshot is pending
      - ERROR
-   * - read of a SNAP register while a snapshot is pending or the core is in
-       reset
-     - ERROR, because the core may be changing the snapshot
+   * - read of a SNAP register while a snapshot is pending
+     - the previous snapshot, because the SNAP registers are a copy in the
+       fabric domain, loaded when the acknowledge arrives
+   * - read of a SNAP register while the core is in reset
+     - 0, because the copy clears while the core is in reset
    * - apply needed and no apply pending
      - the fabric starts an apply by itself
    * - apply needed while software writes CTRL, SPATIAL or CAL

@@ -77,8 +77,8 @@ A reset of one domain alone has these effects:
        its shadow registers and goes on decoding.
    * - ``trst_n``
      - The TAP returns to Test-Logic-Reset with IDCODE selected. The run bit
-       clears, so a running MBIST is left as when run = 0 is written. Done and
-       the fail flags are kept until the next run.
+       clears, so MBIST is left as when run = 0 is written, after a running
+       test has ended. Done and the fail flags are kept until the next run.
 
 Modes are ``func``, ``shift`` and ``mbist``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and ``clk`` and ``hclk`` run at 10 ns from the tester. In
@@ -588,8 +588,9 @@ Capture-IR loads ``0001``. ``tdo`` is 0 outside Shift-IR and Shift-DR.
 
 Writing run = 1 enters MBIST. ``ro_ready`` falls, and the collars switch to
 the BIST port only when the weight pipeline, write bus, ring controllers and
-tile loads are idle. The test then runs once, and done rises. Writing run = 0
-leaves MBIST. The collars switch back, and the tiles, rings and readout state
+tile loads are idle. The test then runs once, and done rises. A test, once
+started, runs to its end, and only a core reset aborts it. Writing run = 0
+leaves MBIST once the test has ended. The collars switch back, and the tiles, rings and readout state
 are reset as by a core reset. The shadow registers and core status are kept,
 so no apply is needed.
 
