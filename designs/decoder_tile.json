@@ -1,0 +1,90 @@
+{
+  "top": "decoder_tile",
+  "files": [
+    "rtl/tile_pkg.sv",
+    "rtl/sync_fifo.sv",
+    "rtl/node_element.sv",
+    "rtl/node_mesh.sv",
+    "rtl/tile_ctrl.sv",
+    "rtl/pair_unit.sv",
+    "rtl/decoder_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "decoder_tb",
+    "files": [
+      "rtl/bit_sync.sv",
+      "rtl/reset_sync.sv",
+      "rtl/clock_gate.sv",
+      "rtl/sram_256x64.sv",
+      "rtl/sram_collar.sv",
+      "rtl/readout_if.sv",
+      "rtl/weight_lane.sv",
+      "rtl/weight_unit.sv",
+      "rtl/wbus_slice.sv",
+      "rtl/ring_ctrl.sv",
+      "rtl/pair_slice.sv",
+      "rtl/pair_collect.sv",
+      "rtl/cfg_shadow.sv",
+      "rtl/ahb_regs.sv",
+      "rtl/mbist_slice.sv",
+      "rtl/mbist_ctrl.sv",
+      "rtl/jtag_tap.sv",
+      "rtl/decoder.sv",
+      "tb/fakeram_256x64.sv",
+      "tb/decoder_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 60,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=burst_workload",
+      "+test=latency",
+      "+test=random",
+      "+test=model_cases",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=flush_full",
+      "+test=registers",
+      "+test=jtag_mbist",
+      "+test=mbist_traffic",
+      "+test=reset_core",
+      "+test=reset_fabric_tap"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/decoder_model.py",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "macros": [],
+  "flow": {
+    "config": "flow/decoder_tile/config.mk",
+    "sdc": [
+      "constraints/decoder_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "power_mw",
+    "claimed": null
+  }
+}
