@@ -263,7 +263,9 @@ to the tile on ``wl_*`` through the collar, ``wl_last`` with word 3.
 entries, counting the entry being filled as used. It is also low while the
 core is in reset, while ``enable`` in the shadow is 0, while an apply or an
 MBIST entry holds the input, and until the first apply after a core reset is
-acknowledged.
+acknowledged. It is also low for one cycle when a patch changes round right
+after beat 2, which gives the X tile's ring the cycle it needs to write word
+3.
 
 Weight-path latency for a tile is counted from the acceptance of the round's
 last beat for that tile (beat 2 for X, beat 5 for Z) to the tile's
