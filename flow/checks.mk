@@ -1,0 +1,50 @@
+CHECKS_TOP_OUT ?= build/signoff/decoder
+CHECKS_TILE_OUT ?= build/signoff/decoder_tile
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_OUT)/layout/final.v
+CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_OUT)/layout/final.v
+
+XCHECK_NETLISTS ?= $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST)
+VT_SHARE_DESIGNS ?= $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST)
+SCAN_SHIFT_OUT ?= build/scan_shift
+SCAN_SHIFT_TIMEOUT ?= 7200
+FLAT_TIMING_OUT ?= build/flat_timing
+FLAT_TIMING_MODES ?= func shift mbist
+FLAT_TIMING_CORNERS ?= SS FF
+FLAT_TIMING_THREADS ?= 4
+
+.PHONY: checks xcheck vt-share scan-shift flat-timing
+
+checks: xcheck vt-share scan-shift flat-timing
+
+# four-state simulation out of reset, on the RTL and on the netlists unless
+# XCHECK_NETLISTS is empty
+xcheck:
+	scripts/xcheck/run.sh -out build/xcheck/rtl
+	$(if $(strip $(XCHECK_NETLISTS)),scripts/xcheck/run.sh -out build/xcheck/netlist $(addprefix -netlist ,$(XCHECK_NETLISTS)))
+
+vt-share:
+	@failed=0; \
+	for design in $(VT_SHARE_DESIGNS); do \
+	  $(PYTHON) scripts/vt_share.py $$design || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# every chain of the tile alone, then every chain of the top through the tiles
+scan-shift:
+	$(PYTHON) scripts/scan_shift/scan_shift.py --top decoder_tile --netlist $(CHECKS_TILE_NETLIST) \
+	  --clock clk --set scan_en=1 --set test_mode=1 --timeout $(SCAN_SHIFT_TIMEOUT) --out $(SCAN_SHIFT_OUT)/decoder_tile
+	$(PYTHON) scripts/scan_shift/scan_shift.py --top decoder --netlist $(CHECKS_TOP_NETLIST) --netlist $(CHECKS_TILE_NETLIST) \
+	  --clock clk --clock hclk --set scan_en=1 --set test_mode=1 --timeout $(SCAN_SHIFT_TIMEOUT) --out $(SCAN_SHIFT_OUT)/decoder
+
+# one session for each mode and corner, as sign-off times them
+flat-timing:
+	@mkdir -p $(FLAT_TIMING_OUT); failed=0; \
+	for mode in $(FLAT_TIMING_MODES); do \
+	  for corner in $(FLAT_TIMING_CORNERS); do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=$(CHECKS_TOP_OUT) FLAT_BLOCK_OUT=$(CHECKS_TILE_OUT) \
+	      sta -no_init -no_splash -threads $(FLAT_TIMING_THREADS) -exit scripts/flat_timing.tcl \
+	      > $(FLAT_TIMING_OUT)/$$mode-$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	    grep -h '^flat\|^FLAT' $(FLAT_TIMING_OUT)/$$mode-$$corner.log || echo "$$mode $$corner: no result, see $(FLAT_TIMING_OUT)/$$mode-$$corner.log"; \
+	  done; \
+	done; \
+	test $$failed -eq 0

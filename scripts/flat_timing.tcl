@@ -1,0 +1,91 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc fail {message} {
+  puts "flat_timing: $message"
+  puts "FLAT TIMING FAIL"
+  exit 1
+}
+
+set mode [setting FLAT_MODE func]
+set corner [setting FLAT_CORNER SS]
+set top [setting FLAT_TOP decoder]
+set block [setting FLAT_BLOCK decoder_tile]
+set top_out [setting FLAT_TOP_OUT build/signoff/$top]
+set block_out [setting FLAT_BLOCK_OUT build/signoff/$block]
+set sdc [setting FLAT_SDC constraints/decoder/$mode.sdc]
+set macro_lib [setting FLAT_MACRO_LIB $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib]
+
+if {$corner ni {SS FF}} {
+  fail "corner $corner is neither SS nor FF"
+}
+foreach file [list $top_out/layout/final.v $block_out/layout/final.v $top_out/parasitics/$corner.spef \
+                $block_out/parasitics/$corner.spef $sdc $macro_lib] {
+  if {![file readable $file]} {
+    fail "missing $file"
+  }
+}
+
+# libraries of the corner, all three threshold flavours
+foreach vt {LVT RVT SLVT} {
+  foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    set lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_[format $name $vt $corner]
+    if {![file readable $lib]} {
+      fail "missing $lib"
+    }
+    read_liberty $lib
+  }
+}
+read_liberty $macro_lib
+
+# netlists
+read_verilog $block_out/layout/final.v
+read_verilog $top_out/layout/final.v
+if {![link_design $top]} {
+  fail "$top does not link"
+}
+
+# parasitics, a copy of the block's for each instance
+read_spef $top_out/parasitics/$corner.spef
+set copies [get_cells -filter "ref_name == $block" *]
+if {[llength $copies] == 0} {
+  fail "$top holds no instance of $block"
+}
+foreach copy $copies {
+  read_spef -path [get_full_name $copy] $block_out/parasitics/$corner.spef
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "no parasitic annotation report"
+}
+if {$unannotated != 0} {
+  fail "$unannotated drivers have no parasitics"
+}
+
+# constraints of the mode, with the clock tree built
+set clock_tree_built 1
+source $sdc
+
+# worst paths
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set unit [sta::unit_scale_abbreviation time]s
+puts [format "flat timing %s %s: worst setup slack %.1f %s, worst hold slack %.1f %s" $mode $corner $setup $unit $hold $unit]
+if {abs($setup) > 1e20 || abs($hold) > 1e20} {
+  fail "no constrained path for setup or hold"
+}
+if {$setup < 0 || $hold < 0} {
+  fail "negative slack"
+}
+puts "FLAT TIMING PASS"
