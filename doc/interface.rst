@@ -100,7 +100,9 @@ Tile ports
 ----------
 
 Every tile port is registered inside the tile: inputs go straight to flops
-and outputs come straight from flops.
+and outputs come straight from flops. The one exception is ``pr_ready``,
+which enables the pair FIFO's output register, because a registered ready
+could not send a pair every cycle without repeating a word.
 
 .. list-table::
    :header-rows: 1
