@@ -130,7 +130,7 @@ class Ring:
 
 
 class Decoder:
-    def __init__(self, depth=4):
+    def __init__(self, depth):
         self.fabric = Registers()
         self.shadow = self.fabric.copy()
         self.patches = [PatchReadout() for _ in range(PATCHES)]

@@ -1,4 +1,7 @@
+import re
 from collections import Counter
+
+import pytest
 
 import gen_cases
 from decoder_model import (
@@ -10,6 +13,8 @@ from tile_model import (
 )
 
 QUIET = [117] * ANCILLAS
+DEPTH = gen_cases.WINDOW_DEPTH
+ACCEPTED_DEPTHS = (3, 4, 5)
 
 
 def fields(word):
@@ -40,6 +45,14 @@ def flushed_pairs(tile, entries):
     return pair_list(p.word for p in pairs)
 
 
+# the bench cases hold expected pairs for one depth, that of the tile as built
+def test_cases_are_generated_at_the_tile_depth():
+    source = (gen_cases.REPOSITORY / "rtl" / "decoder_tile.sv").read_text()
+    match = re.search(r"parameter\s+int\s+WINDOW_DEPTH\s*=\s*(\d+)", source)
+    assert match and int(match.group(1)) == DEPTH
+    assert DEPTH in ACCEPTED_DEPTHS
+
+
 # lattice
 def test_lattice_has_35_spatial_edges_and_8_boundary_checks():
     edges = {frozenset((a, b)) for a in range(ANCILLAS) for b in spatial_neighbours(a).values()}
@@ -68,7 +81,7 @@ def test_weight_unit_tables():
 
 # tile
 def test_neighbouring_defects_pair_with_each_other():
-    tile = Tile(5)
+    tile = Tile(5, DEPTH)
     pairs = flushed_pairs(tile, [Entry(QUIET, defects(0, 4), 9, 16)])
     assert pairs == [(9, 0, 9, 4, FLAG_FLUSH)]
     # first growth in cycle 3 fills the shared edge, then root, parity and odd flag take 4 cycles
@@ -80,7 +93,7 @@ def pair_word(tile, round_a, ancilla_a, round_b, ancilla_b, flags):
 
 
 def test_pair_word_layout():
-    tile = Tile(6)
+    tile = Tile(6, DEPTH)
     pairs = []
     pairs += tile.run_round(Entry(QUIET, defects(0, 4), 70, 16))
     pairs += tile.flush()
@@ -88,13 +101,13 @@ def test_pair_word_layout():
 
 
 def test_lone_defect_next_to_boundary_pairs_with_boundary():
-    tile = Tile(0)
+    tile = Tile(0, DEPTH)
     pairs = flushed_pairs(tile, [Entry(QUIET, defects(3), 12, 16)])
     assert pairs == [(12, 3, 12, BOUNDARY, FLAG_FLUSH | FLAG_BOUNDARY)]
 
 
 def test_older_slot_keeps_its_own_spatial_weight():
-    tile = Tile(0)
+    tile = Tile(0, DEPTH)
     tile.run_round(Entry(QUIET, defects(0, 4), 0, 16))
     tile.run_round(Entry(QUIET, 0, 1, 255))
     # the grown edge of round 0 stays full, so the phase only re-forms the cluster
@@ -104,15 +117,15 @@ def test_older_slot_keeps_its_own_spatial_weight():
 def test_time_weights_belong_to_the_edge_after_their_round():
     cheap = list(QUIET)
     cheap[3] = 1
-    tile = Tile(0)
+    tile = Tile(0, DEPTH)
     rounds = [Entry(QUIET, 0, 0, 32), Entry(cheap, defects(3), 1, 32), Entry(QUIET, defects(3), 2, 32)]
     pairs = flushed_pairs(tile, rounds)
     assert pairs == [(1, 3, 2, 3, FLAG_FLUSH | FLAG_OTHER_ROUND)]
 
 
-def test_soft_weight_order_case():
-    case = gen_cases.soft_weight_order()
-    decoder = case.run()
+@pytest.mark.parametrize("depth", ACCEPTED_DEPTHS)
+def test_soft_weight_order_case(depth):
+    decoder = gen_cases.soft_weight_order(depth).run()
     for tile in range(8):
         ancilla = gen_cases.SOFT_ORDER_ANCILLAS[tile]
         weights = {e.round_number: e.time_weights[ancilla] for e in decoder.loaded[tile]}
@@ -120,40 +133,71 @@ def test_soft_weight_order_case():
         assert pair_list(decoder.pair_words(tile)) == [(5, ancilla, 6, ancilla, FLAG_OTHER_ROUND)]
 
 
-def test_dr2_stale_root_case():
-    decoder = gen_cases.dr2_stale_root().run()
-    # (1, 6) shares root 5 with (0, 5) until round 0 leaves, and node 5 then holds (4, 5)
+@pytest.mark.parametrize("depth", ACCEPTED_DEPTHS)
+def test_dr2_stale_root_case(depth):
+    decoder = gen_cases.dr2_stale_root(depth).run()
+
+    # (1, 6) shares root 5 with (0, 5) in slot 0 when round 0 leaves
+    replay = Tile(0, depth)
+    for entry in decoder.loaded[0]:
+        replay.run_round(entry)
+        if entry.round_number == depth - 1:
+            break
+    assert replay.slot_round[:2] == [0, 1] and replay.root[ANCILLAS + 6] == 5
+
+    # round D then puts its defect in node 5 while round 1 leaves. Roots restart every grow phase,
+    # so (1, 6) pairs with the boundary of its own slot and (D, 5) leaves alone in the flush.
     for tile in range(8):
-        assert pair_list(decoder.pair_words(tile)) == [
+        pairs = decoder.pairs[tile]
+        assert pair_list(p.word for p in pairs) == [
             (0, 5, 1, 5, FLAG_OTHER_ROUND),
             (1, 6, 1, BOUNDARY, FLAG_BOUNDARY),
-            (4, 5, 4, BOUNDARY, FLAG_FLUSH | FLAG_BOUNDARY),
+            (depth, 5, depth, BOUNDARY, FLAG_FLUSH | FLAG_BOUNDARY),
         ]
+        assert pairs[2].first[0] - pairs[0].first[0] == depth
         assert all(f["tile"] == tile for f in map(fields, decoder.pair_words(tile)))
 
 
-def test_dr3_wrap_case():
-    decoder = gen_cases.dr3_wrap().run()
-    # (4, 7) is one cheap edge from (1, 7) only across the open wrap
+@pytest.mark.parametrize("depth", ACCEPTED_DEPTHS)
+def test_dr3_wrap_case(depth):
+    decoder = gen_cases.dr3_wrap(depth).run()
+
+    # round D goes into the slot of round 0, before that of round 1, which leaves in the same round.
+    # The weight of 1 that it carries belongs to the open edge from the newest slot to the oldest,
+    # so (1, 7) and (D, 7) each pair with the boundary.
     for tile in range(8):
+        rounds = [e.round_number for e in decoder.loaded[tile]]
+        assert rounds == list(range(depth + 2))
+        assert decoder.loaded[tile][depth].time_weights[7] == 1
         assert pair_list(decoder.pair_words(tile)) == [
             (1, 7, 1, BOUNDARY, FLAG_BOUNDARY),
-            (4, 7, 4, BOUNDARY, FLAG_FLUSH | FLAG_BOUNDARY),
+            (depth, 7, depth, BOUNDARY, FLAG_FLUSH | FLAG_BOUNDARY),
         ]
 
 
-def test_lone_defect_two_edges_from_boundary_overruns():
-    decoder = gen_cases.overrun().run()
+@pytest.mark.parametrize("depth", ACCEPTED_DEPTHS)
+def test_lone_defect_two_edges_from_boundary_overruns(depth):
+    decoder = gen_cases.overrun(depth).run()
+    first = 2
+    second = first + depth - 1
     for tile in decoder.tiles:
         # every edge needs 32 steps at one step in three cycles, so two edges cannot fill in 192 cycles
         assert tile.records[0].overrun and tile.records[0].grow_cycles == 192
+        assert tile.records[depth - 1].overrun
+
+        # the round that overruns on the second defect retires the first, so that pair carries the
+        # flag. The second defect leaves in a round that settles, so its pair carries none.
+        assert pair_list(decoder.pair_words(tile.tile_id)) == [
+            (first, 0, first, BOUNDARY, FLAG_OVERRUN | FLAG_BOUNDARY),
+            (second, 13, second, BOUNDARY, FLAG_BOUNDARY),
+        ]
         flagged = [p for p in decoder.pairs[tile.tile_id] if p.word & FLAG_OVERRUN]
-        assert len(flagged) == sum(r.pairs for r in tile.records if r.overrun) > 0
+        assert len(flagged) == sum(r.pairs for r in tile.records if r.overrun)
     assert decoder.overrun_rounds() == sum(r.overrun for t in decoder.tiles for r in t.records)
 
 
 # readout interface
-def run_beats(beats, depth=4):
+def run_beats(beats, depth=DEPTH):
     decoder = Decoder(depth)
     decoder.apply()
     for patch, round_number, llrs in beats:
@@ -262,20 +306,22 @@ def test_dr7_every_defect_paired_exactly_once():
 
 
 def test_flush_rounds_flag_their_pairs():
-    tile = Tile(0)
+    tile = Tile(0, DEPTH)
     pairs = []
-    for r in range(3):
+
+    # one round short of a full window, so nothing leaves before the flush
+    for r in range(DEPTH - 1):
         pairs += tile.run_round(Entry(QUIET, defects(3 + 6 * r), r, 16))
     assert pairs == []
     pairs += tile.flush()
-    assert [fields(p.word)["flags"] & FLAG_FLUSH for p in pairs] == [FLAG_FLUSH] * 3
+    assert [fields(p.word)["flags"] & FLAG_FLUSH for p in pairs] == [FLAG_FLUSH] * (DEPTH - 1)
     assert tile.count == 0
     pairs = tile.run_round(Entry(QUIET, defects(9), 3, 16)) + tile.flush()
     assert pair_list(p.word for p in pairs) == [(3, 9, 3, BOUNDARY, FLAG_FLUSH | FLAG_BOUNDARY)]
 
 
 def test_registers_map_spatial_and_calibrated_weights():
-    decoder = Decoder()
+    decoder = Decoder(DEPTH)
     decoder.write_register(ADDR_SPATIAL0, 0x04030201)
     decoder.write_register(ADDR_SPATIAL1, 0x08070605)
     decoder.write_register(0x100 + 4 * 12, 0x11223344)

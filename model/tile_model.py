@@ -88,7 +88,7 @@ class RoundRecord:
 
 
 class Tile:
-    def __init__(self, tile_id, depth=4):
+    def __init__(self, tile_id, depth):
         self.tile_id = tile_id
         self.depth = depth
         self.nodes = ANCILLAS * depth
