@@ -1,0 +1,2 @@
+set decoder_mode mbist
+source constraints/decoder/func.sdc

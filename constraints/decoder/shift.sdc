@@ -1,0 +1,2 @@
+set decoder_mode shift
+source constraints/decoder/func.sdc

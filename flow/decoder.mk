@@ -1,0 +1,72 @@
+DECODER_WORK = build/decoder
+DECODER_CORES ?= 4
+DECODER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DECODER_TECH_LEF = $(DECODER_WORK)/platform/asap7_tech_overlap.lef
+DECODER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/decoder/config.mk \
+  WORK_HOME=$(DECODER_WORK) NUM_CORES=$(DECODER_CORES) TECH_LEF=$(DECODER_TECH_LEF) \
+  DONT_USE_CELLS='$(DECODER_DONT_USE)'
+DECODER_RESULTS = $(DECODER_WORK)/results/asap7/decoder/base
+DECODER_HASH = $(DECODER_WORK)/hash
+
+# each stage reruns only when the content of its inputs changed: a hash file is
+# rewritten only when its sums differ, and make then compares its date
+define decoder_hash
+	@mkdir -p $(DECODER_HASH)
+	@sha256sum $(2) > $(DECODER_HASH)/$(1).new
+	@cmp -s $(DECODER_HASH)/$(1).new $(DECODER_HASH)/$(1).sha && rm $(DECODER_HASH)/$(1).new || mv $(DECODER_HASH)/$(1).new $(DECODER_HASH)/$(1).sha
+endef
+
+# a stage's settings are its sections of config.mk, hashed apart from the rest
+decoder_settings = $(DECODER_HASH)/$(1).settings
+define decoder_section
+	@mkdir -p $(DECODER_HASH)
+	@awk '/^# / {keep = ($$0 ~ /$(2)/)} keep' flow/decoder/config.mk > $(DECODER_HASH)/$(1).settings
+endef
+
+DECODER_SYNTH_INPUTS = $(call decoder_settings,synth) flow/decoder/flow.sdc constraints/decoder/func.sdc \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/decoder.json"))["files"]))' 2>/dev/null) \
+  $(wildcard designs/decoder.json $(SYNTH_NETLIST_FILES) build/decoder_tile/abstract/decoder_tile_*.lib)
+DECODER_FLOORPLAN_INPUTS = $(DECODER_RESULTS)/1_2_yosys.v $(DECODER_RESULTS)/1_synth.sdc $(call decoder_settings,floorplan) \
+  $(wildcard flow/decoder/floorplan*.tcl) flow/decoder/notch_rows.tcl flow/decoder/pins.tcl \
+  flow/decoder/pdn.tcl flow/decoder/bumps.tcl flow/decoder/scan_swap.tcl flow/decoder/scan_util.tcl $(DECODER_TECH_LEF) \
+  $(wildcard build/decoder_tile/abstract/decoder_tile.lef)
+DECODER_PLACE_INPUTS = $(DECODER_RESULTS)/2_floorplan.odb $(call decoder_settings,place) flow/decoder/scan_stitch.tcl \
+  flow/decoder/scan_util.tcl flow/decoder/pins.tcl
+
+.PHONY: top-synth top-floorplan top-place decoder-force
+decoder-force:
+
+$(DECODER_TECH_LEF): $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+	@mkdir -p $(@D)
+	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' -e 's/^#END OVERLAP/END OVERLAP/' $< > $@
+
+$(DECODER_HASH)/synth.sha: decoder-force
+	$(call decoder_section,synth,sources|corners|synthesis)
+	$(call decoder_hash,synth,$(DECODER_SYNTH_INPUTS))
+
+$(DECODER_WORK)/synth.done: $(DECODER_HASH)/synth.sha | $(DECODER_TECH_LEF)
+	$(DECODER_ORFS) clean_synth
+	$(DECODER_ORFS) synth
+	touch $@
+
+top-synth: $(DECODER_WORK)/synth.done
+
+$(DECODER_HASH)/floorplan.sha: $(DECODER_WORK)/synth.done decoder-force
+	$(call decoder_section,floorplan,sources|corners|floorplan)
+	$(call decoder_hash,floorplan,$(DECODER_FLOORPLAN_INPUTS))
+
+$(DECODER_WORK)/floorplan.done: $(DECODER_HASH)/floorplan.sha
+	$(DECODER_ORFS) do-floorplan
+	touch $@
+
+top-floorplan: $(DECODER_WORK)/floorplan.done
+
+$(DECODER_HASH)/place.sha: $(DECODER_WORK)/floorplan.done decoder-force
+	$(call decoder_section,place,sources|corners|placement)
+	$(call decoder_hash,place,$(DECODER_PLACE_INPUTS))
+
+$(DECODER_WORK)/place.done: $(DECODER_HASH)/place.sha
+	$(DECODER_ORFS) do-place
+	touch $@
+
+top-place: $(DECODER_WORK)/place.done

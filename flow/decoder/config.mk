@@ -1,0 +1,70 @@
+export DESIGN_NAME = decoder
+export DESIGN_NICKNAME = decoder
+export PLATFORM = asap7
+
+# sources and views
+# the tile comes in as its Liberty cell: with its RTL read too, the netlist
+# keeps the tile's parameters, which OpenSTA cannot read
+ifeq ($(VERILOG_FILES),)
+export VERILOG_FILES := $(filter-out rtl/decoder_tile.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/decoder.json"))["files"]))' 2>/dev/null))
+endif
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = flow/decoder/flow.sdc
+export DECODER_SDC = flow/decoder/flow.sdc
+
+export TILE_DIR ?= build/decoder_tile/abstract
+export TILE_LEF ?= $(TILE_DIR)/decoder_tile.lef
+export TILE_SLOW_LIB ?= $(wildcard $(TILE_DIR)/decoder_tile_slow.lib)
+export TILE_FAST_LIB ?= $(wildcard $(TILE_DIR)/decoder_tile_fast.lib)
+export SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+export SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_SLOW_LIB)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_FAST_LIB)
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# floorplan
+export TILE_CHANNEL = 10.0
+export SPINE_HEIGHT = 20.0
+export EDGE_X = 8.0
+export EDGE_Y = 7.0
+export SRAM_HALO = 2.0
+export CORE_MARGIN_UM = 1.08
+die_from_tile = awk -v c=$(TILE_CHANNEL) -v s=$(SPINE_HEIGHT) -v ex=$(EDGE_X) -v ey=$(EDGE_Y) -v m=$(1) \
+  '/^ *SIZE/ {w = 2 * ex + 4 * $$2 + 3 * c; h = 2 * ey + 2 * $$4 + s; print m, m, w - m, h - m; exit}' $(TILE_LEF)
+export DIE_AREA = $(shell $(call die_from_tile,0))
+export CORE_AREA = $(shell $(call die_from_tile,$(CORE_MARGIN_UM)))
+export MACRO_PLACEMENT_TCL = flow/decoder/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_TAPCELL_TCL = flow/decoder/notch_rows.tcl
+export FOOTPRINT_TCL = flow/decoder/pins.tcl
+export POST_IO_PLACEMENT_TCL = flow/decoder/pins.tcl
+export POST_FLOORPLAN_TCL = flow/decoder/scan_swap.tcl
+export PDN_TCL = flow/decoder/pdn.tcl
+export POST_PDN_TCL = flow/decoder/bumps.tcl
+export BUMP_PITCH = 50.0
+export BUMP_PAD = 16.0
+
+# placement
+export PLACE_DENSITY = 0.70
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_PLACE_TCL = flow/decoder/scan_stitch.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/decoder/post_cts.tcl

@@ -1,0 +1,90 @@
+source flow/decoder/floorplan_util.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+proc snap {value origin step} {
+  return [expr {$origin + (($value - $origin + $step / 2) / $step) * $step}]
+}
+
+# tiles
+set tiles [insts_of_master decoder_tile]
+if {[llength $tiles] != 8} {
+  error "expected 8 decoder_tile instances, found [llength $tiles]"
+}
+set master [[lindex $tiles 0] getMaster]
+set tile_width [$master getWidth]
+set tile_height [$master getHeight]
+lassign [notch_box $master] notch_x0 notch_y0 notch_x1 notch_y1
+
+# the upper row puts the notch at its lower right, facing the spine
+if {$notch_y0 != 0} {
+  error "the tile's notch must lie on its long edge at y = 0"
+}
+if {$notch_x1 == $tile_width} {
+  set upper_orient R0
+  set lower_orient MX
+} else {
+  set upper_orient MY
+  set lower_orient R180
+}
+
+set channel [um $::env(TILE_CHANNEL)]
+set spine [um $::env(SPINE_HEIGHT)]
+set lower_y [snap [um $::env(EDGE_Y)] [$core yMin] $row_height]
+set upper_y [snap [expr {$lower_y + $tile_height + $spine}] [$core yMin] $row_height]
+
+foreach tile $tiles {
+  set id [tile_id $tile]
+  set column [expr {$id / 2}]
+  set x [snap [expr {[um $::env(EDGE_X)] + $column * ($tile_width + $channel)}] [$core xMin] $site_width]
+  if {$id % 2 == 0} {
+    $tile setOrient $upper_orient
+    $tile setLocation $x $upper_y
+  } else {
+    $tile setOrient $lower_orient
+    $tile setLocation $x $lower_y
+  }
+  $tile setPlacementStatus FIRM
+  puts "tile [$tile getName] id $id column $column [$tile getOrient] at [ord::dbu_to_microns $x] [ord::dbu_to_microns [lindex [$tile getLocation] 1]]"
+}
+
+# SRAMs in the notches, pin edge facing the tile across the collar
+set halo [um $::env(SRAM_HALO)]
+foreach tile $tiles {
+  set id [tile_id $tile]
+  set sram [sram_of_tile $tile]
+  lassign [placed_notch $tile] x0 y0 x1 y1
+  set sram_master [$sram getMaster]
+  if {$x1 - $x0 < [$sram_master getWidth] + 2 * $halo || $y1 - $y0 < [$sram_master getHeight] + 2 * $halo} {
+    error "[$tile getName]: the notch is too small for [$sram getName] and its halo"
+  }
+  set sram_x [expr {(($x1 - $halo - [$sram_master getWidth]) / $site_width) * $site_width}]
+  set sram_y [expr {($y0 + $y1 - [$sram_master getHeight]) / 2}]
+  $sram setOrient [expr {$id % 2 == 0 ? "R0" : "MX"}]
+  $sram setLocation $sram_x $sram_y
+  $sram setPlacementStatus FIRM
+
+  # collar cells in the strip between the tile and the SRAM halo, four rows
+  # short of the SRAM's ends, where the M5 straps over the notch stop
+  set strip_x0 [expr {(($x0 + $site_width - 1) / $site_width) * $site_width}]
+  set strip_x1 [expr {(($sram_x - $halo) / $site_width) * $site_width}]
+  set strip_y0 [expr {[$core yMin] + (($sram_y - [$core yMin]) / $row_height + 5) * $row_height}]
+  set strip_y1 [expr {[$core yMin] + (($sram_y + [$sram_master getHeight] - [$core yMin]) / $row_height - 4) * $row_height}]
+  set region [odb::dbRegion_create $block notch_$id]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $strip_x0 $strip_y0 $strip_x1 $strip_y1
+  set group [odb::dbGroup_create $region notch_$id]
+  set path [collar_path $sram]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first "$path/" [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "notch $id: [$sram getName] at [ord::dbu_to_microns $sram_x] [ord::dbu_to_microns $sram_y], collar $path ($members cells) in x [ord::dbu_to_microns $strip_x0] to [ord::dbu_to_microns $strip_x1]"
+}

@@ -1,0 +1,50 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set ::die_width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+set spine_y [expr {0.5 * $height}]
+
+proc bus {name msb} {
+  set bits {}
+  for {set bit $msb} {$bit >= 0} {incr bit -1} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# pins from a centre along an edge, on the edge's layer at the given pitch
+proc edge_pins {names edge centre pitch} {
+  set count [llength $names]
+  set position [expr {$centre - 0.5 * ($count - 1) * $pitch}]
+  foreach name $names {
+    switch $edge {
+      west { set layer M4; set location [list 0 $position] }
+      east { set layer M4; set location [list $::die_width $position] }
+      south { set layer M5; set location [list $position 0] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.024} -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+}
+
+# west: core clock at the spine, reset and readout around it
+set readout [concat ro_valid ro_ready [bus ro_patch 1] [bus ro_round 7] [bus ro_data 63]]
+set half [expr {[llength $readout] / 2}]
+edge_pins [concat [lrange $readout 0 [expr {$half - 1}]] rst_n clk [lrange $readout $half end]] west $spine_y 0.192
+
+# east: pair stream at the spine
+edge_pins [concat pr_valid pr_ready [bus pr_data 31]] east $spine_y 0.192
+
+# south, west half: AHB-Lite
+set ahb [concat hclk hresetn hsel hwrite hready [bus htrans 1] [bus hsize 2] [bus haddr 11] [bus hwdata 31] hreadyout hresp [bus hrdata 31]]
+edge_pins $ahb south [expr {0.25 * $::die_width}] 1.2
+
+# south, middle: JTAG
+edge_pins {tck trst_n tms tdi tdo} south [expr {0.5 * $::die_width}] 1.2
+
+# south, east half: scan, each chain's input beside its output
+set scan {scan_en test_mode}
+for {set chain 0} {$chain < 40} {incr chain} {
+  lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+edge_pins $scan south [expr {0.75 * $::die_width}] 1.2
