@@ -1,0 +1,28 @@
+source /opt/signoff/sdc.tcl
+
+# tester clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# scan shift: every flop takes its scan input and the clock gates are open
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets: 40% of the tester period in and out
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,47 @@
+export DESIGN_NAME = decoder_tile
+export DESIGN_NICKNAME = decoder_tile
+export PLATFORM = asap7
+
+# sources
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/decoder_tile.json"))["files"]))')
+export SDC_FILE = flow/decoder_tile/flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# synthesis
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+# the flow SDC sources the constraints, so the mapper is given the period
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# floorplan
+# the height and the notch are the specification's; the width puts the
+# 5,770 um2 of cells of the first full floorplan at 58% of the rows' area
+export DIE_AREA = 0 0 169.992 68.04
+export CORE_AREA = 1.08 1.08 168.912 66.96
+export NOTCH_WIDTH = 24.0
+export NOTCH_HEIGHT = 46.0
+export FOOTPRINT_TCL = flow/decoder_tile/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/decoder_tile/scan_swap.tcl
+export IO_CONSTRAINTS = flow/decoder_tile/pins.tcl
+export PDN_TCL = flow/decoder_tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = flow/decoder_tile/scan_stitch.tcl
+
+# clock tree
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/decoder_tile/post_cts.tcl
+export TILE_SDC = flow/decoder_tile/flow.sdc
