@@ -168,10 +168,11 @@ A reset of one domain alone changes only the ports of that domain.
        reset is acknowledged. ``pr_ready`` and beats offered on ``ro_*``
        are ignored.
    * - ``hresetn`` low
-     - ``hreadyout`` is 1 and ``hresp`` is OKAY, as AHB-Lite requires. If
-       ``hresetn`` rises before the weight and control registers have
-       cleared, the first transfer after it waits, with ``hreadyout`` low,
-       until they have.
+     - ``hreadyout`` is 1 and ``hresp`` is OKAY, as AHB-Lite requires, also
+       in the first cycle after release. The weight and control registers
+       clear on the second ``hclk`` edge after ``hresetn`` is first sampled
+       low and again on the second edge after its release, so the first
+       transfer after release finds them cleared and needs no wait state.
    * - ``trst_n`` low
      - ``tms`` and ``tdi`` are ignored and the TAP is held in
        Test-Logic-Reset.
@@ -186,9 +187,9 @@ Register map
 Every register is 32 bits at a word address. Only word transfers
 (``hsize`` = 2) are accepted. A transfer of another size, to an unmapped
 address, or a write to a read-only register gets an ERROR response and has
-no effect. Reads and writes have no wait states, apart from the wait after a
-short fabric reset (see Ports during reset). An ERROR response takes two
-cycles, as AHB-Lite defines.
+no effect. Reads and writes have no wait states, except a write to COMMAND,
+which takes one because whether it is an ERROR depends on its data. An ERROR
+response takes two cycles, as AHB-Lite defines.
 
 .. list-table::
    :header-rows: 1

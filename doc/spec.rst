@@ -71,8 +71,8 @@ A reset of one domain alone has these effects:
        Fabric registers keep their values.
    * - ``hresetn``
      - The apply and snapshot requests clear at once. The weight and control
-       registers clear two ``hclk`` cycles later, and transfers are stalled
-       (``hreadyout`` low) until they have. The core cancels a copy that
+       registers clear two ``hclk`` cycles later, before the first transfer
+       after release can reach them. The core cancels a copy that
        was waiting when it sees the synchronized request fall. The core keeps
        its shadow registers and goes on decoding.
    * - ``trst_n``

@@ -217,7 +217,7 @@ module ahb_regs (
   // response
   always_ff @(posedge hclk) begin
     if (!hresetn || reset_seen) begin
-      hreadyout <= 1'b0;
+      hreadyout <= 1'b1;
       hresp <= 1'b0;
     end else if (accept && address_error) begin
       hreadyout <= 1'b0;

@@ -151,8 +151,10 @@ module jtag_tap (
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];
-    end else begin
+    end else if (state == SHIFT_DR) begin
       tdo <= dr_shift[0];
+    end else begin
+      tdo <= 1'b0;
     end
   end
 
