@@ -168,11 +168,12 @@ A reset of one domain alone changes only the ports of that domain.
        reset is acknowledged. ``pr_ready`` and beats offered on ``ro_*``
        are ignored.
    * - ``hresetn`` low
-     - ``hreadyout`` is 1 and ``hresp`` is OKAY, as AHB-Lite requires, also
-       in the first cycle after release. The weight and control registers
-       clear on the second ``hclk`` edge after ``hresetn`` is first sampled
-       low and again on the second edge after its release, so the first
-       transfer after release finds them cleared and needs no wait state.
+     - ``hreadyout`` is 1 and ``hresp`` is OKAY, as AHB-Lite requires. The
+       weight and control registers clear on the second ``hclk`` edge after
+       ``hresetn`` is sampled low. A transfer in the first cycle after
+       release is accepted with no wait state: a write to one of these
+       registers takes effect in place of the clear, and a read returns its
+       reset value.
    * - ``trst_n`` low
      - ``tms`` and ``tdi`` are ignored and the TAP is held in
        Test-Logic-Reset.

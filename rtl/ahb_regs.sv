@@ -112,8 +112,6 @@ module ahb_regs (
   logic                 ctrl_flush;
   logic [31:0]          spatial_word [2];
   logic [31:0]          cal_word [CAL_WORDS];
-  logic [31:0]          spatial_next;
-  logic [31:0]          cal_next;
 
   logic                 snap_load;
   logic                 snap_clk;
@@ -158,7 +156,7 @@ module ahb_regs (
   end
 
   // address phase decode
-  assign accept = hsel && hready && htrans[1] && !reset_seen;
+  assign accept = hsel && hready && htrans[1];
   assign word = haddr[11:2];
   assign size_ok = (hsize == 3'b010) && (haddr[1:0] == 2'b00);
 
@@ -216,7 +214,7 @@ module ahb_regs (
 
   // response
   always_ff @(posedge hclk) begin
-    if (!hresetn || reset_seen) begin
+    if (!hresetn) begin
       hreadyout <= 1'b1;
       hresp <= 1'b0;
     end else if (accept && address_error) begin
@@ -264,22 +262,21 @@ module ahb_regs (
   end
 
   // control
+  // A write in the first transfer after hresetn lands on the clear edge and
+  // wins over it, so that transfer is not lost.
   always_ff @(posedge hclk) begin
-    if (clear_regs) begin
-      ctrl_enable <= 1'b1;
-      ctrl_flush <= 1'b0;
-    end else if (ctrl_select) begin
+    if (ctrl_select) begin
       ctrl_enable <= hwdata[0];
       ctrl_flush <= hwdata[1];
+    end else if (clear_regs) begin
+      ctrl_enable <= 1'b1;
+      ctrl_flush <= 1'b0;
     end else if (apply_done) begin
       ctrl_flush <= 1'b0;
     end
   end
 
   // spatial and calibrated weights, one clock gate per word
-  assign spatial_next = clear_regs ? SPATIAL_RESET : hwdata;
-  assign cal_next = clear_regs ? CAL_RESET : hwdata;
-
   for (genvar k = 0; k < 2; k++) begin : g_spatial
     logic        load;
     logic        gated_clk;
@@ -295,7 +292,7 @@ module ahb_regs (
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= spatial_next;
+      value <= spatial_select[k] ? hwdata : SPATIAL_RESET;
     end
 
     assign spatial_word[k] = value;
@@ -316,7 +313,7 @@ module ahb_regs (
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= cal_next;
+      value <= cal_select[k] ? hwdata : CAL_RESET;
     end
 
     assign cal_word[k] = value;
@@ -372,6 +369,17 @@ module ahb_regs (
         6'h11: hrdata = snap_held[258:227];
         default: hrdata = '0;
       endcase
+    end
+
+    // a read in the first transfer after hresetn sees the values being cleared
+    if (clear_regs) begin
+      if (read_word[6] && read_word[5:4] != 2'b11) begin
+        hrdata = CAL_RESET;
+      end else if (read_word == 7'h01) begin
+        hrdata = 32'h0000_0001;
+      end else if (read_word == 7'h04 || read_word == 7'h05) begin
+        hrdata = SPATIAL_RESET;
+      end
     end
   end
 
