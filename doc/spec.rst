@@ -291,6 +291,10 @@ acceptance of ``wl_last``. The core keeps the largest latency since reset.
    * - total, against the limit of 20
      - 16
 
+The table is the plan. The implementation needs 11 cycles to tiles 0 to 3
+and 12 to tiles 4 to 7, because the write bus reaches each half of the spine
+through one slice. The testbench's latency run measures 12.
+
 Flush
 -----
 
