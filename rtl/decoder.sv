@@ -644,39 +644,36 @@ module decoder (
     .scan_out           (scan_out[31:28])
   );
 
-  // pair streams: a slice at each tile, and one more at the collector for columns 0 and 1
+  // pair streams: a slice at each tile, then one more for each column between
+  // the tile and the collector at the east edge, so that no stage spans more
+  // than one column of wire
   for (genvar t = 0; t < 8; t++) begin : g_pair
-    logic        near_valid;
-    logic        near_ready;
-    logic [31:0] near_data;
+    localparam int STAGES = 4 - t / 2;
 
-    pair_slice u_tile_slice (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .in_valid  (tile_pr_valid[t]),
-      .in_ready  (tile_pr_ready[t]),
-      .in_data   (tile_pr_data[t]),
-      .out_valid (near_valid),
-      .out_ready (near_ready),
-      .out_data  (near_data)
-    );
+    logic        stage_valid [STAGES + 1];
+    logic        stage_ready [STAGES + 1];
+    logic [31:0] stage_data [STAGES + 1];
 
-    if (t < 4) begin : g_far
-      pair_slice u_collect_slice (
+    assign stage_valid[0] = tile_pr_valid[t];
+    assign tile_pr_ready[t] = stage_ready[0];
+    assign stage_data[0] = tile_pr_data[t];
+
+    for (genvar s = 0; s < STAGES; s++) begin : g_stage
+      pair_slice u_slice (
         .clk       (clk),
         .rst_n     (core_rst_n),
-        .in_valid  (near_valid),
-        .in_ready  (near_ready),
-        .in_data   (near_data),
-        .out_valid (collect_valid[t]),
-        .out_ready (collect_ready[t]),
-        .out_data  (collect_data[t])
+        .in_valid  (stage_valid[s]),
+        .in_ready  (stage_ready[s]),
+        .in_data   (stage_data[s]),
+        .out_valid (stage_valid[s + 1]),
+        .out_ready (stage_ready[s + 1]),
+        .out_data  (stage_data[s + 1])
       );
-    end else begin : g_near
-      assign collect_valid[t] = near_valid;
-      assign near_ready = collect_ready[t];
-      assign collect_data[t] = near_data;
     end
+
+    assign collect_valid[t] = stage_valid[STAGES];
+    assign stage_ready[STAGES] = collect_ready[t];
+    assign collect_data[t] = stage_data[STAGES];
   end
 
   pair_collect u_pair_collect (
