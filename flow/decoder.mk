@@ -16,11 +16,12 @@ define decoder_hash
 	@cmp -s $(DECODER_HASH)/$(1).new $(DECODER_HASH)/$(1).sha && rm $(DECODER_HASH)/$(1).new || mv $(DECODER_HASH)/$(1).new $(DECODER_HASH)/$(1).sha
 endef
 
-# a stage's settings are its sections of config.mk, hashed apart from the rest
+# a stage's settings are its sections of config.mk, hashed apart from the rest;
+# a section starts at a comment after a blank line, so comments inside it stay
 decoder_settings = $(DECODER_HASH)/$(1).settings
 define decoder_section
 	@mkdir -p $(DECODER_HASH)
-	@awk '/^# / {keep = ($$0 ~ /$(2)/)} keep' flow/decoder/config.mk > $(DECODER_HASH)/$(1).settings
+	@awk '/^# / && (NR == 1 || previous == "") {keep = ($$0 ~ /$(2)/)} keep {print} {previous = $$0}' flow/decoder/config.mk > $(DECODER_HASH)/$(1).settings
 endef
 
 DECODER_SYNTH_INPUTS = $(call decoder_settings,synth) flow/decoder/flow.sdc constraints/decoder/func.sdc \
@@ -30,8 +31,9 @@ DECODER_FLOORPLAN_INPUTS = $(DECODER_RESULTS)/1_2_yosys.v $(DECODER_RESULTS)/1_s
   $(wildcard flow/decoder/floorplan*.tcl) flow/decoder/notch_rows.tcl flow/decoder/pins.tcl \
   flow/decoder/pdn.tcl flow/decoder/bumps.tcl flow/decoder/scan_swap.tcl flow/decoder/scan_util.tcl $(DECODER_TECH_LEF) \
   $(wildcard build/decoder_tile/abstract/decoder_tile.lef)
-DECODER_PLACE_INPUTS = $(DECODER_RESULTS)/2_floorplan.odb $(call decoder_settings,place) flow/decoder/scan_stitch.tcl \
-  flow/decoder/scan_util.tcl flow/decoder/pins.tcl
+DECODER_PLACE_INPUTS = $(DECODER_RESULTS)/2_floorplan.odb $(call decoder_settings,place) flow/decoder/global_place_pre.tcl \
+  flow/decoder/global_place_post.tcl flow/decoder/detail_place_pre.tcl flow/decoder/detail_place_post.tcl \
+  flow/decoder/scan_stitch.tcl flow/decoder/scan_util.tcl flow/decoder/pins.tcl
 
 .PHONY: top-synth top-floorplan top-place decoder-force
 decoder-force:
@@ -70,3 +72,9 @@ $(DECODER_WORK)/place.done: $(DECODER_HASH)/place.sha
 	touch $@
 
 top-place: $(DECODER_WORK)/place.done
+
+# the placement picture of the run records
+.PHONY: top-picture
+top-picture: $(DECODER_WORK)/place.done
+	DECODER_PICTURE_SOURCE=$(DECODER_RESULTS)/3_place.odb DECODER_PICTURE=$(CURDIR)/runs/decoder/floorplan.png \
+	  DECODER_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/decoder/picture.tcl < /dev/null

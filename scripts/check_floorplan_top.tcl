@@ -96,6 +96,8 @@ proc run_checks {} {
       set path [collar_path $sram]
       foreach inst [$block getInsts] {
         if {[string first "$path/" [$inst getName]] != 0} continue
+        # repair buffers take the collar's name but join no region
+        if {[$inst getGroup] eq "NULL" && [string match BUF* [[$inst getMaster] getName]]} continue
         set cell [$inst getBBox]
         if {[$cell xMin] < $x0 || [$cell xMax] > [$sram_box xMin] - $halo || [$cell yMin] < $y0 || [$cell yMax] > $y1} {
           incr outside

@@ -44,13 +44,73 @@ name = "fakeram_256x64"
 name = "decoder_tile"
 lef = "build/decoder_tile/abstract/decoder_tile.lef"
 gds = "build/decoder_tile/results/6_final.gds"
-lib = { slow = "build/decoder_tile/abstract/decoder_tile_slow.lib", fast = "build/decoder_tile/abstract/decoder_tile_fast.lib" }
+lib = { slow = "build/decoder_tile/abstract/decoder_tile_slow.lib", typical = "build/decoder_tile/abstract/decoder_tile_typical.lib", fast = "build/decoder_tile/abstract/decoder_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and are stitched into chains 32 to 39 after global placement"
+
+# crossings
+# synchronizers are named by their first stages; each from is the register of
+# the other domain that feeds one
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released by the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.apply_req", "u_ahb_regs.snap_req"]
+to = ["u_cfg_shadow.u_apply_sync.first", "u_cfg_shadow.u_snap_sync.first"]
+reason = "apply and snapshot requests, fabric to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_shadow.apply_state*", "u_cfg_shadow.snapshot_state*", "u_cfg_shadow.apply_needed", "u_reset_sync.stage[1]"]
+to = ["u_ahb_regs.u_apply_ack_sync.first", "u_ahb_regs.u_snap_ack_sync.first", "u_ahb_regs.u_apply_needed_sync.first", "u_ahb_regs.u_core_reset_sync.first"]
+reason = "apply and snapshot acknowledges, apply-needed and core-in-reset flags, core to fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.mbist_run_tck", "u_mbist_ctrl.done_core"]
+to = ["u_mbist_ctrl.u_run_sync.first", "u_jtag_tap.u_done_sync.first"]
+reason = "MBIST run from the TAP to the core, MBIST done back to the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.g_cal[*].value", "u_ahb_regs.g_spatial[*].value", "u_ahb_regs.cfg_enable", "u_ahb_regs.cfg_flush"]
+to = ["u_cfg_shadow.shadow_cal", "u_cfg_shadow.shadow_spatial", "u_cfg_shadow.shadow_enable", "u_cfg_shadow.flush_start", "u_cfg_shadow.flush_busy", "u_cfg_shadow.flush_settle"]
+gated_by = ["u_cfg_shadow.u_apply_sync.first"]
+reason = "weight and control registers, held while an apply is pending and copied once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_shadow.snap_*"]
+to = ["u_ahb_regs.snap_held"]
+gated_by = ["u_ahb_regs.u_snap_ack_sync.first"]
+reason = "core status snapshot, held until the fabric has seen the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail_core"]
+to = ["u_jtag_tap.dr_shift"]
+gated_by = ["u_jtag_tap.u_done_sync.first"]
+reason = "MBIST fail flags, stable once the synchronized done is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 test reset of the TAP alone, asserted and released with TCK stopped, so no TAP flop samples during its release"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile*.pr_data[4]", "u_tile*.pr_data[5]", "u_tile*.pr_data[6]"]
+reason = "pair word bits 6 to 4 are tied to 0 inside the tile, so its timing view gives them no clock"
 
 [routing]
 top_supply_layer = "M9"
@@ -59,36 +119,52 @@ top_supply_layer = "M9"
 # flow/decoder/bumps.tcl into the floorplan's reports (bump_sources.toml)
 [power]
 sources.VDD = [
-  ["M9", 23.450, 10.000], ["M9", 18.450, 10.000], ["M9", 13.450, 10.000], ["M9", 123.450, 10.000],
-  ["M9", 118.450, 10.000], ["M9", 113.450, 10.000], ["M9", 223.450, 10.000], ["M9", 218.450, 10.000],
-  ["M9", 213.450, 10.000], ["M9", 323.450, 10.000], ["M9", 318.450, 10.000], ["M9", 313.450, 10.000],
-  ["M9", 423.450, 10.000], ["M9", 418.450, 10.000], ["M9", 413.450, 10.000], ["M9", 73.450, 60.000],
-  ["M9", 68.450, 60.000], ["M9", 63.450, 60.000], ["M9", 173.450, 60.000], ["M9", 168.450, 60.000],
-  ["M9", 163.450, 60.000], ["M9", 273.450, 60.000], ["M9", 268.450, 60.000], ["M9", 263.450, 60.000],
-  ["M9", 373.450, 60.000], ["M9", 368.450, 60.000], ["M9", 363.450, 60.000], ["M9", 473.450, 60.000],
-  ["M9", 468.450, 60.000], ["M9", 463.450, 60.000], ["M9", 23.450, 110.000], ["M9", 18.450, 110.000],
-  ["M9", 13.450, 110.000], ["M9", 123.450, 110.000], ["M9", 118.450, 110.000], ["M9", 113.450, 110.000],
-  ["M9", 223.450, 110.000], ["M9", 218.450, 110.000], ["M9", 213.450, 110.000], ["M9", 323.450, 110.000],
-  ["M9", 318.450, 110.000], ["M9", 313.450, 110.000], ["M9", 423.450, 110.000], ["M9", 418.450, 110.000],
-  ["M9", 413.450, 110.000], ["M9", 73.450, 160.000], ["M9", 68.450, 160.000], ["M9", 63.450, 160.000],
-  ["M9", 173.450, 160.000], ["M9", 168.450, 160.000], ["M9", 163.450, 160.000], ["M9", 273.450, 160.000],
-  ["M9", 268.450, 160.000], ["M9", 263.450, 160.000], ["M9", 373.450, 160.000], ["M9", 368.450, 160.000],
-  ["M9", 363.450, 160.000], ["M9", 473.450, 160.000], ["M9", 468.450, 160.000], ["M9", 463.450, 160.000],
+  ["M9", 21.254, 15.040], ["M9", 16.254, 15.040], ["M9", 11.254, 15.040], ["M9", 121.254, 15.040],
+  ["M9", 116.254, 15.040], ["M9", 111.254, 15.040], ["M9", 221.254, 15.040], ["M9", 216.254, 15.040],
+  ["M9", 211.254, 15.040], ["M9", 321.254, 15.040], ["M9", 316.254, 15.040], ["M9", 311.254, 15.040],
+  ["M9", 421.254, 15.040], ["M9", 416.254, 15.040], ["M9", 411.254, 15.040], ["M9", 521.254, 15.040],
+  ["M9", 516.254, 15.040], ["M9", 511.254, 15.040], ["M9", 621.254, 15.040], ["M9", 616.254, 15.040],
+  ["M9", 611.254, 15.040], ["M9", 721.254, 15.040], ["M9", 716.254, 15.040], ["M9", 711.254, 15.040],
+  ["M9", 71.254, 65.040], ["M9", 66.254, 65.040], ["M9", 61.254, 65.040], ["M9", 171.254, 65.040],
+  ["M9", 166.254, 65.040], ["M9", 161.254, 65.040], ["M9", 271.254, 65.040], ["M9", 266.254, 65.040],
+  ["M9", 261.254, 65.040], ["M9", 371.254, 65.040], ["M9", 366.254, 65.040], ["M9", 361.254, 65.040],
+  ["M9", 471.254, 65.040], ["M9", 466.254, 65.040], ["M9", 461.254, 65.040], ["M9", 571.254, 65.040],
+  ["M9", 566.254, 65.040], ["M9", 561.254, 65.040], ["M9", 671.254, 65.040], ["M9", 666.254, 65.040],
+  ["M9", 661.254, 65.040], ["M9", 21.254, 115.040], ["M9", 16.254, 115.040], ["M9", 11.254, 115.040],
+  ["M9", 121.254, 115.040], ["M9", 116.254, 115.040], ["M9", 111.254, 115.040], ["M9", 221.254, 115.040],
+  ["M9", 216.254, 115.040], ["M9", 211.254, 115.040], ["M9", 321.254, 115.040], ["M9", 316.254, 115.040],
+  ["M9", 311.254, 115.040], ["M9", 421.254, 115.040], ["M9", 416.254, 115.040], ["M9", 411.254, 115.040],
+  ["M9", 521.254, 115.040], ["M9", 516.254, 115.040], ["M9", 511.254, 115.040], ["M9", 621.254, 115.040],
+  ["M9", 616.254, 115.040], ["M9", 611.254, 115.040], ["M9", 721.254, 115.040], ["M9", 716.254, 115.040],
+  ["M9", 711.254, 115.040], ["M9", 71.254, 165.040], ["M9", 66.254, 165.040], ["M9", 61.254, 165.040],
+  ["M9", 171.254, 165.040], ["M9", 166.254, 165.040], ["M9", 161.254, 165.040], ["M9", 271.254, 165.040],
+  ["M9", 266.254, 165.040], ["M9", 261.254, 165.040], ["M9", 371.254, 165.040], ["M9", 366.254, 165.040],
+  ["M9", 361.254, 165.040], ["M9", 471.254, 165.040], ["M9", 466.254, 165.040], ["M9", 461.254, 165.040],
+  ["M9", 571.254, 165.040], ["M9", 566.254, 165.040], ["M9", 561.254, 165.040], ["M9", 671.254, 165.040],
+  ["M9", 666.254, 165.040], ["M9", 661.254, 165.040],
 ]
 sources.VSS = [
-  ["M9", 70.950, 10.000], ["M9", 65.950, 10.000], ["M9", 60.950, 10.000], ["M9", 170.950, 10.000],
-  ["M9", 165.950, 10.000], ["M9", 160.950, 10.000], ["M9", 270.950, 10.000], ["M9", 265.950, 10.000],
-  ["M9", 260.950, 10.000], ["M9", 370.950, 10.000], ["M9", 365.950, 10.000], ["M9", 360.950, 10.000],
-  ["M9", 470.950, 10.000], ["M9", 465.950, 10.000], ["M9", 460.950, 10.000], ["M9", 20.950, 60.000],
-  ["M9", 15.950, 60.000], ["M9", 10.950, 60.000], ["M9", 120.950, 60.000], ["M9", 115.950, 60.000],
-  ["M9", 110.950, 60.000], ["M9", 220.950, 60.000], ["M9", 215.950, 60.000], ["M9", 210.950, 60.000],
-  ["M9", 320.950, 60.000], ["M9", 315.950, 60.000], ["M9", 310.950, 60.000], ["M9", 420.950, 60.000],
-  ["M9", 415.950, 60.000], ["M9", 410.950, 60.000], ["M9", 70.950, 110.000], ["M9", 65.950, 110.000],
-  ["M9", 60.950, 110.000], ["M9", 170.950, 110.000], ["M9", 165.950, 110.000], ["M9", 160.950, 110.000],
-  ["M9", 270.950, 110.000], ["M9", 265.950, 110.000], ["M9", 260.950, 110.000], ["M9", 370.950, 110.000],
-  ["M9", 365.950, 110.000], ["M9", 360.950, 110.000], ["M9", 470.950, 110.000], ["M9", 465.950, 110.000],
-  ["M9", 460.950, 110.000], ["M9", 20.950, 160.000], ["M9", 15.950, 160.000], ["M9", 10.950, 160.000],
-  ["M9", 120.950, 160.000], ["M9", 115.950, 160.000], ["M9", 110.950, 160.000], ["M9", 220.950, 160.000],
-  ["M9", 215.950, 160.000], ["M9", 210.950, 160.000], ["M9", 320.950, 160.000], ["M9", 315.950, 160.000],
-  ["M9", 310.950, 160.000], ["M9", 420.950, 160.000], ["M9", 415.950, 160.000], ["M9", 410.950, 160.000],
+  ["M9", 68.754, 15.040], ["M9", 63.754, 15.040], ["M9", 58.754, 15.040], ["M9", 168.754, 15.040],
+  ["M9", 163.754, 15.040], ["M9", 158.754, 15.040], ["M9", 268.754, 15.040], ["M9", 263.754, 15.040],
+  ["M9", 258.754, 15.040], ["M9", 368.754, 15.040], ["M9", 363.754, 15.040], ["M9", 358.754, 15.040],
+  ["M9", 468.754, 15.040], ["M9", 463.754, 15.040], ["M9", 458.754, 15.040], ["M9", 568.754, 15.040],
+  ["M9", 563.754, 15.040], ["M9", 558.754, 15.040], ["M9", 668.754, 15.040], ["M9", 663.754, 15.040],
+  ["M9", 658.754, 15.040], ["M9", 18.754, 65.040], ["M9", 13.754, 65.040], ["M9", 8.754, 65.040],
+  ["M9", 118.754, 65.040], ["M9", 113.754, 65.040], ["M9", 108.754, 65.040], ["M9", 218.754, 65.040],
+  ["M9", 213.754, 65.040], ["M9", 208.754, 65.040], ["M9", 318.754, 65.040], ["M9", 313.754, 65.040],
+  ["M9", 308.754, 65.040], ["M9", 418.754, 65.040], ["M9", 413.754, 65.040], ["M9", 408.754, 65.040],
+  ["M9", 518.754, 65.040], ["M9", 513.754, 65.040], ["M9", 508.754, 65.040], ["M9", 618.754, 65.040],
+  ["M9", 613.754, 65.040], ["M9", 608.754, 65.040], ["M9", 718.754, 65.040], ["M9", 713.754, 65.040],
+  ["M9", 708.754, 65.040], ["M9", 68.754, 115.040], ["M9", 63.754, 115.040], ["M9", 58.754, 115.040],
+  ["M9", 168.754, 115.040], ["M9", 163.754, 115.040], ["M9", 158.754, 115.040], ["M9", 268.754, 115.040],
+  ["M9", 263.754, 115.040], ["M9", 258.754, 115.040], ["M9", 368.754, 115.040], ["M9", 363.754, 115.040],
+  ["M9", 358.754, 115.040], ["M9", 468.754, 115.040], ["M9", 463.754, 115.040], ["M9", 458.754, 115.040],
+  ["M9", 568.754, 115.040], ["M9", 563.754, 115.040], ["M9", 558.754, 115.040], ["M9", 668.754, 115.040],
+  ["M9", 663.754, 115.040], ["M9", 658.754, 115.040], ["M9", 18.754, 165.040], ["M9", 13.754, 165.040],
+  ["M9", 8.754, 165.040], ["M9", 118.754, 165.040], ["M9", 113.754, 165.040], ["M9", 108.754, 165.040],
+  ["M9", 218.754, 165.040], ["M9", 213.754, 165.040], ["M9", 208.754, 165.040], ["M9", 318.754, 165.040],
+  ["M9", 313.754, 165.040], ["M9", 308.754, 165.040], ["M9", 418.754, 165.040], ["M9", 413.754, 165.040],
+  ["M9", 408.754, 165.040], ["M9", 518.754, 165.040], ["M9", 513.754, 165.040], ["M9", 508.754, 165.040],
+  ["M9", 618.754, 165.040], ["M9", 613.754, 165.040], ["M9", 608.754, 165.040], ["M9", 718.754, 165.040],
+  ["M9", 713.754, 165.040], ["M9", 708.754, 165.040],
 ]

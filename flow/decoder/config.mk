@@ -37,8 +37,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # floorplan
-export TILE_CHANNEL = 10.0
-export SPINE_HEIGHT = 20.0
+# spine height and channel width follow the congestion map of the first
+# converged placement
+export TILE_CHANNEL = 11.88
+export SPINE_HEIGHT = 30.0
 export EDGE_X = 8.0
 export EDGE_Y = 7.0
 export SRAM_HALO = 2.0
@@ -60,11 +62,22 @@ export BUMP_PITCH = 50.0
 export BUMP_PAD = 16.0
 
 # placement
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.60
+# the placer's congestion estimate spreads each net over its bounding box, and
+# over a tile only M7 is free, vertical, so every net across a tile counts as
+# overflow that no inflation removes; congestion is judged by global routing
+export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export POST_GLOBAL_PLACE_TCL = flow/decoder/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/decoder/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = flow/decoder/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = flow/decoder/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL = flow/decoder/detail_place_post.tcl
+# repair drops buffers of long nets over the tiles, where no row lies, up to
+# half a tile (35 um) from the nearest row; the limits are in microns
+export DETAIL_PLACEMENT_ARGS = -max_displacement {90 40}
 
 # clock tree
+export PRE_CTS_TCL = flow/decoder/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/decoder/post_cts.tcl

@@ -56,7 +56,7 @@ foreach {root first count} {clk 32 5 hclk 37 3} {
       lappend ordered [list $column [expr {$column % 2 ? -$y : $y}] $inst]
     }
     set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lsort -integer -stable -index 0 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
     set chain_flops [lmap entry $ordered {lindex $entry 2}]
     set final [expr {[llength $chain_flops] - 1}]
     set last $final

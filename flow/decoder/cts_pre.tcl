@@ -1,0 +1,13 @@
+# the tree builder would give the SRAMs a macro tree of their own, clocked well
+# before their collars; their clock pins leave the clock net while it builds,
+# and post_cts.tcl hangs each on the leaf net of its read register
+source flow/decoder/floorplan_util.tcl
+
+foreach sram [insts_of_master fakeram_256x64] {
+  set clock_pin [$sram findITerm clk]
+  if {[$clock_pin getNet] eq "NULL"} {
+    error "[$sram getName]: clk is unconnected before the clock tree"
+  }
+  $clock_pin disconnect
+  puts "[$sram getName]: clk detached for the clock tree"
+}
