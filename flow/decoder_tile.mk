@@ -13,15 +13,23 @@ TILE_FLOW = mkdir -p $(TILE_BUILD) && flock $(TILE_BUILD)/flow.lock $(MAKE) --no
 	DESIGN_CONFIG=$(TILE_CONFIG) VERILOG_FILES='$(TILE_RTL)' \
 	WORK_HOME=$(TILE_BUILD) RESULTS_DIR=$(TILE_RESULTS) LOG_DIR=$(TILE_BUILD)/logs \
 	REPORTS_DIR=$(TILE_BUILD)/reports OBJECTS_DIR=$(TILE_BUILD)/objects \
-	NUM_CORES=$(TILE_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
+	NUM_CORES=$(TILE_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)' FILL_CELLS='$(TILE_FILL)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-lef tile-abstract tile-check tile-early tile-picture tile-always
+# plain fillers of each flavour, since the filler placer matches the implant
+# of the neighbours; decap cells carry M1 shapes that routed wires don't avoid
+TILE_FILL = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-lef tile-abstract tile-check \
+	tile-early tile-picture tile-routed-picture tile-always
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
 tile-lef: $(TILE_BUILD)/abstract/decoder_tile.lef
-tile-abstract: tile-lef $(TILE_BUILD)/abstract/decoder_tile_slow.lib $(TILE_BUILD)/abstract/decoder_tile_fast.lib
+tile-abstract: tile-lef $(foreach corner,slow fast typical,$(TILE_BUILD)/abstract/decoder_tile_$(corner).lib)
 
 # stage inputs by content: the checkout is laid anew each session, so file
 # dates say nothing. A stamp is rewritten only when its inputs' hash changes,
@@ -37,7 +45,8 @@ tile_config_until = sed '/^\# $(1)$$/,$$d' $(TILE_CONFIG)
 
 $(TILE_BUILD)/stamps/synth: tile-always
 	@test -n "$(TILE_RTL)" || { echo "no RTL files for decoder_tile in designs/decoder_tile.json"; exit 1; }
-	$(call tile_stamp,cat $(TILE_RTL); $(call tile_config_until,floorplan); echo '$(TILE_DONT_USE)')
+	$(call tile_stamp,cat $(TILE_RTL) flow/decoder_tile/synth_canonicalize.tcl; $(call tile_config_until,floorplan); \
+		echo '$(TILE_DONT_USE)')
 
 $(TILE_BUILD)/stamps/floorplan: tile-always
 	$(call tile_stamp,$(call tile_config_until,placement); cat flow/decoder_tile/floorplan.tcl \
@@ -46,6 +55,16 @@ $(TILE_BUILD)/stamps/floorplan: tile-always
 
 $(TILE_BUILD)/stamps/place: tile-always
 	$(call tile_stamp,$(call tile_config_until,clock tree); cat flow/decoder_tile/scan_stitch.tcl)
+
+$(TILE_BUILD)/stamps/cts: tile-always
+	$(call tile_stamp,$(call tile_config_until,routing); cat flow/decoder_tile/parasitics.tcl \
+		flow/decoder_tile/post_cts.tcl flow/decoder_tile/flow.sdc constraints/decoder_tile/func.sdc)
+
+$(TILE_BUILD)/stamps/route: tile-always
+	$(call tile_stamp,cat $(TILE_CONFIG))
+
+$(TILE_BUILD)/stamps/fill: tile-always
+	$(call tile_stamp,echo '$(TILE_FILL)')
 
 $(TILE_BUILD)/stamps/abstract: tile-always
 	$(call tile_stamp,cat $(TILE_CONFIG) flow/decoder_tile/abstract.tcl constraints/decoder_tile/func.sdc)
@@ -65,13 +84,39 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_BUILD)/stamp
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_BUILD)/stamps/place
 	$(TILE_FLOW) do-place
 
-$(TILE_BUILD)/abstract/decoder_tile.lef: $(TILE_RESULTS)/2_floorplan.odb $(TILE_BUILD)/stamps/abstract
-	$(TILE_FLOW) run RUN_SCRIPT=flow/decoder_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_lef \
-		TILE_VIEW=lef TILE_LEF_SOURCE=$< TILE_ABSTRACT_DIR=$(@D)
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/stamps/cts
+	$(TILE_FLOW) do-cts
 
-$(TILE_BUILD)/abstract/decoder_tile_%.lib: $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/stamps/abstract
+# detailed routing starts only from a global route without overflow (the
+# global router stops on one) and with setup nearly met; a slower one is set
+# aside, so that the next run routes it again
+TILE_ROUTE_MIN_SLACK ?= -20
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/stamps/route
+	$(TILE_FLOW) do-5_1_grt
+	@python3 -c 'import json, sys; slack = json.load(open("$(TILE_BUILD)/logs/5_1_grt.json"))["globalroute__timing__setup__ws"]; \
+		print(f"global route: worst setup slack {slack:.1f} ps, least to go on $(TILE_ROUTE_MIN_SLACK) ps"); \
+		sys.exit(slack < $(TILE_ROUTE_MIN_SLACK))' || { mv $@ $(TILE_RESULTS)/5_1_grt-slow.odb; exit 1; }
+
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_FLOW) do-5_2_route
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb $(TILE_BUILD)/stamps/fill
+	$(TILE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# the stream's LEF paths count from the DEF's folder, so it is written beside
+# the DEF; its vias and pins are counted against the database
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	$(TILE_FLOW) do-finish do-gds
+	$(PYTHON_EXE) flow/decoder_tile/gds_check.py $(TILE_RESULTS)/6_final.def $@ || { mv $@ $@.failed; exit 1; }
+
+$(TILE_BUILD)/abstract/decoder_tile.lef: $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/stamps/abstract
+	$(TILE_FLOW) run RUN_SCRIPT=flow/decoder_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_lef \
+		TILE_VIEW=lef TILE_SOURCE=$(TILE_RESULTS)/6_final.odb TILE_ABSTRACT_DIR=$(@D)
+
+$(TILE_BUILD)/abstract/decoder_tile_%.lib: $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/stamps/abstract
 	$(TILE_FLOW) run RUN_SCRIPT=flow/decoder_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
-		TILE_VIEW=$* TILE_LIB_SOURCE=$< TILE_ABSTRACT_DIR=$(@D)
+		TILE_VIEW=$* TILE_SOURCE=$(TILE_RESULTS)/6_final.odb TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+		TILE_ABSTRACT_DIR=$(@D)
 
 tile-check: $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/3_place.odb
 	openroad -exit -no_splash -python scripts/check_floorplan_tile.py \
@@ -84,3 +129,7 @@ tile-early: $(TILE_RESULTS)/3_place.odb
 tile-picture: $(TILE_RESULTS)/3_place.odb
 	TILE_PICTURE_SOURCE=$< TILE_PICTURE=runs/decoder_tile/placement.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash flow/decoder_tile/picture.tcl < /dev/null
+
+tile-routed-picture: $(TILE_RESULTS)/6_final.gds
+	TILE_PICTURE_SOURCE=$(TILE_RESULTS)/6_final.odb TILE_PICTURE=runs/decoder_tile/routed.png TILE_PICTURE_ROUTED=1 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/decoder_tile/picture.tcl < /dev/null

@@ -1,5 +1,7 @@
 include = "signoff/decoder_tile.limits.toml"
 design = "designs/decoder_tile.json"
+# the bench runs the whole top with the tile netlist in place
+patience = 3
 
 [files]
 synth = "build/decoder_tile/results/1_2_yosys.v"
@@ -45,3 +47,9 @@ reason = "the tile has no clock gate for test mode to open; the port keeps the t
 what = "constant_output"
 names = ["pr_data[4]", "pr_data[5]", "pr_data[6]"]
 reason = "pair word bits that the specification fixes at 0"
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "tile_ctrl"
+text = ["default: begin"]
+reason = "the phase register resets to idle and only ever takes one of its five named codes, so the case default for the other three is unreachable"

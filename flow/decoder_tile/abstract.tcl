@@ -17,7 +17,7 @@ proc cut_to_l {rect notch_x notch_y} {
 }
 
 if {$view eq "lef"} {
-  read_db $::env(TILE_LEF_SOURCE)
+  read_db $::env(TILE_SOURCE)
   set die [[ord::get_db_block] getDieArea]
   set width [ord::dbu_to_microns [$die xMax]]
   set height [ord::dbu_to_microns [$die yMax]]
@@ -59,14 +59,16 @@ if {$view eq "lef"} {
 # timing views, one corner a session: with both loaded, the fast view gets the
 # slow clock-to-output. The driving cell is left out, or its delay on the
 # clock port enters every arc.
+set libraries [dict create slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TC_NLDM_LIB_FILES]
 define_corners $view
-foreach lib $::env([string toupper $view]_LIB_FILES) {
+foreach lib $::env([dict get $libraries $view]) {
   read_liberty -corner $view $lib
 }
-read_db $::env(TILE_LIB_SOURCE)
+read_db $::env(TILE_SOURCE)
+read_spef $::env(TILE_SPEF)
 
 set in [open constraints/decoder_tile/func.sdc]
-set sdc [open $out/views.sdc w]
+set sdc [open $out/views_$view.sdc w]
 while {[gets $in line] >= 0} {
   if {![string match set_driving_cell* $line]} {
     puts $sdc $line
@@ -74,8 +76,9 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $sdc
-read_sdc $out/views.sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# port budgets from the routed tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $out/views_$view.sdc
+set_propagated_clock [all_clocks]
 write_timing_model -library_name decoder_tile_$view $out/decoder_tile_$view.lib

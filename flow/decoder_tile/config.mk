@@ -15,6 +15,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # synthesis
 export CORNER = WC
+export SYNTH_CANONICALIZE_TCL = flow/decoder_tile/synth_canonicalize.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
@@ -41,7 +42,18 @@ export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = flow/decoder_tile/scan_stitch.tcl
 
 # clock tree
-export HOLD_SLACK_MARGIN = 10
+# the platform estimates clock wires at 51 ohm/um; the tree runs on M4 to M6
+# (19 to 20 ohm/um), so the tree and the repair after it use M5's figures
+export LAYER_PARASITICS_FILE = flow/decoder_tile/parasitics.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+export SETUP_SLACK_MARGIN = 20
+# flat timing gave the tile's hold 4 to 6 ps less slack than the tile alone
+export HOLD_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/decoder_tile/post_cts.tcl
 export TILE_SDC = flow/decoder_tile/flow.sdc
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4

@@ -9,6 +9,17 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# the routed picture shows the signal wires without the supply grid, and the
+# placement picture the units in colour
+set routed [info exists ::env(TILE_PICTURE_ROUTED)]
+if {$routed} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
+
 # one colour for each window slot, then the pair unit, its FIFO and the control
 set slots {}
 foreach inst [$block getInsts] {
@@ -21,6 +32,9 @@ foreach slot [lsort -integer [dict keys $slots]] {
   lappend patterns "u_mesh/g_slot??$slot??.*"
 }
 lappend patterns u_pair/* u_pair_fifo/* u_ctrl/*
+if {$routed} {
+  set patterns {}
+}
 set colour 0
 foreach pattern $patterns {
   select -name $pattern -type Inst -highlight $colour
