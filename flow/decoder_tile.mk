@@ -133,3 +133,13 @@ tile-picture: $(TILE_RESULTS)/3_place.odb
 tile-routed-picture: $(TILE_RESULTS)/6_final.gds
 	TILE_PICTURE_SOURCE=$(TILE_RESULTS)/6_final.odb TILE_PICTURE=runs/decoder_tile/routed.png TILE_PICTURE_ROUTED=1 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/decoder_tile/picture.tcl < /dev/null
+
+# views of the placed tile, for a top synthesized before the tile is routed (CI)
+TILE_PLACED_VIEWS = $(TILE_BUILD)/abstract_placed
+tile-placed-views: $(TILE_RESULTS)/3_place.odb
+	$(TILE_FLOW) run RUN_SCRIPT=flow/decoder_tile/abstract.tcl RUN_LOG_NAME_STEM=placed_abstract_lef \
+		TILE_VIEW=lef TILE_SOURCE=$< TILE_ABSTRACT_DIR=$(TILE_PLACED_VIEWS)
+	for corner in slow fast typical; do \
+	  $(TILE_FLOW) run RUN_SCRIPT=flow/decoder_tile/abstract.tcl RUN_LOG_NAME_STEM=placed_abstract_$$corner \
+	    TILE_VIEW=$$corner TILE_SOURCE=$< TILE_SPEF= TILE_ABSTRACT_DIR=$(TILE_PLACED_VIEWS) || exit 1; \
+	done

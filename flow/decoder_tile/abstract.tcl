@@ -65,7 +65,13 @@ foreach lib $::env([dict get $libraries $view]) {
   read_liberty -corner $view $lib
 }
 read_db $::env(TILE_SOURCE)
-read_spef $::env(TILE_SPEF)
+# a placed tile has no extraction yet: CI's early views estimate its wires
+if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
+  read_spef $::env(TILE_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set in [open constraints/decoder_tile/func.sdc]
 set sdc [open $out/views_$view.sdc w]
