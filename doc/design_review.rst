@@ -10,7 +10,7 @@ the fix now in the specification or the reason for none, and the test or
 run that covers it. A second review of the revised plan worked six more
 cases (SR-1 to SR-6), each settled in the specification as it stands.
 
-A test marked planned has not been run yet.
+The status gives the result of the covering run on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ A test marked planned has not been run yet.
      - testbench runs ``burst_workload`` (``accept_cycles``) and ``latency``
        (``weight_latency_cycles``, Z tile of the last patch); model cases
        ``burst_workload`` and ``latency``
-     - planned
+     - passed: ``accept_cycles`` 24, ``weight_latency_cycles`` 12
    * - DR-2
      - At depth 4, defects at (round 0, ancilla 5) and (round 1, ancilla 5)
        merge under root node 5, and (round 1, ancilla 6) joins them. Round
@@ -47,7 +47,7 @@ A test marked planned has not been run yet.
        from its own node at the start of each grow phase, while edge growth
        is kept (Decoder specification, Tile, Grow phase).
      - model case ``dr2_stale_root`` in the ``model_cases`` run
-     - planned
+     - passed, with the sequence at ``WINDOW_DEPTH`` 3 (round 3 reuses the slot of round 0)
    * - DR-3
      - After round 4 loads into slot 0, slot 0 is adjacent to slot 1, which
        holds round 1. Defects at (round 1, ancilla 7) and (round 4, ancilla
@@ -58,7 +58,7 @@ A test marked planned has not been run yet.
        no growth, root or parity crosses it (Decoder specification, Tile,
        Window).
      - model case ``dr3_wrap`` in the ``model_cases`` run
-     - planned
+     - passed, with the sequence at ``WINDOW_DEPTH`` 3
    * - DR-4
      - Input at 24 cycles a round against tiles taking up to 256 fills the
        64-round ring after about 71 rounds. The plan said neither that
@@ -70,7 +70,7 @@ A test marked planned has not been run yet.
        specification, Figures).
      - testbench runs ``burst_workload`` (rings filled, no round lost) and
        ``backpressure``
-     - planned
+     - passed
    * - DR-5
      - ``hresetn`` is released on an ``hclk`` edge. A two-stage release
        synchronizer keeps the slave in reset two more cycles, in which it
@@ -81,7 +81,7 @@ A test marked planned has not been run yet.
        modes, and Timing budgets).
      - testbench run ``reset_fabric_tap`` (a write and a read in the first
        cycle after release)
-     - planned
+     - passed; the run first showed the transfer lost, and the slave was fixed
    * - DR-6
      - ``rst_n`` pulses after beat 2 of patch 1. The beat counter restarts,
        so Z beats go to the X tile from then on with no error counted.
@@ -98,7 +98,7 @@ A test marked planned has not been run yet.
        Registers and crossings).
      - testbench run ``reset_core`` (``rst_n`` in mid-patch and mid-pair, a
        beat offered in the first cycle after release)
-     - planned
+     - passed
    * - DR-7
      - The ring holds rounds 36 to 99 and the windows rounds 32 to 35. A
        flush bit that reaches the tiles at once retires rounds 32 to 35
@@ -110,7 +110,7 @@ A test marked planned has not been run yet.
        core only through the apply (Decoder specification, Flush, and
        Registers and crossings).
      - testbench run ``flush_full`` with model case ``dr7_flush_full``
-     - planned
+     - passed
    * - DR-8
      - Ring controller 5 has read two of the four words of round 12 when
        its collar switches to BIST. The tile then takes March data as
@@ -122,7 +122,7 @@ A test marked planned has not been run yet.
        tiles, rings and readout state are reset as by a core reset
        (Decoder specification, MBIST).
      - testbench run ``mbist_traffic``
-     - planned
+     - passed
    * - DR-9
      - A node holds about 45 scan flops, and a one-level least-of-seven
        takes 21 pairwise 7-bit compares, over 210 cells alone. A node is
@@ -135,7 +135,7 @@ A test marked planned has not been run yet.
        sized from that synthesis (Decoder specification, Sizing and
        Floorplan).
      - flow runs: first synthesis cell counts, floorplan utilization
-     - planned
+     - measured: 555 cells a node and 46,037 a tile at depth 3, so the L is 170 um wide (first synthesis record)
    * - DR-10
      - The locked ``cells`` limits (52,000 for the tile, 32,000 for the top,
        which synthesis may exceed by half) are twice the estimates.
@@ -145,7 +145,7 @@ A test marked planned has not been run yet.
        is held by the project's own count per level against 26,000 and
        16,000 once the depth is set (Decoder specification, Sizing).
      - flow run: first synthesis cell counts per level
-     - planned
+     - measured: tile 46,037 against 26,000, top 41,811 against 16,000
    * - SR-1
      - A measurement error in round ``t`` flips the defects of rounds ``t``
        and ``t + 1``, so the soft weight of round ``t`` belongs to the
@@ -157,7 +157,7 @@ A test marked planned has not been run yet.
        from that slot to the next, and are used once round ``t + 1`` is
        loaded (Decoder specification, Tile, Window).
      - model case ``soft_weight_order`` in the ``model_cases`` run
-     - planned
+     - passed
    * - SR-2
      - Every grow phase restarts roots and parities, so a cluster that was
        already even shows odd nodes until its parity has settled again.
@@ -168,7 +168,7 @@ A test marked planned has not been run yet.
        no edge grew (Decoder specification, Tile, Grow phase).
      - random model cases in the ``random`` run and ``burst_workload``,
        compared pair for pair with the model; ``round_cycles``
-     - planned
+     - passed
    * - SR-3
      - A core reset shorter than the fabric's synchronizer is never seen by
        the fabric, so no apply follows it and ``ro_ready`` stays low for
@@ -178,7 +178,7 @@ A test marked planned has not been run yet.
        copy, whose synchronized level makes the fabric start an apply
        (Decoder specification, Registers and crossings).
      - testbench run ``reset_core`` (a one-cycle pulse of ``rst_n``)
-     - planned
+     - passed
    * - SR-4
      - A new spatial weight, applied while a tile is in mid-round, reaches
        the tile on its configuration port at once. One grow phase then uses
@@ -189,7 +189,7 @@ A test marked planned has not been run yet.
        the tile's spatial weight port was removed (Decoder specification,
        Write bus and rings, and Tile).
      - model case ``spatial_weight_change`` in the ``model_cases`` run
-     - planned
+     - passed
    * - SR-5
      - With the ring addressed by the round number, a jump of the round
        number writes over rounds that have not been read yet.
@@ -198,7 +198,7 @@ A test marked planned has not been run yet.
        never selects an address (Decoder specification, Write bus and
        rings).
      - model case ``malformed`` in the ``malformed`` run
-     - planned
+     - passed
    * - SR-6
      - ``hresetn`` during a pending apply clears the weight registers while
        the core, which has not yet seen the request fall, copies them, so
@@ -210,7 +210,7 @@ A test marked planned has not been run yet.
        modes).
      - testbench run ``reset_fabric_tap`` (``hresetn`` during a pending
        apply)
-     - planned
+     - passed
 
 A later change to the architecture is reviewed the same way, and its
 findings are added to this table.

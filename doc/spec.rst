@@ -649,8 +649,11 @@ the top's own logic are held by the project's own cell count after
 synthesis. The ``cells`` limit of the sign-off is a ceiling against runaway
 synthesis and is not the plan.
 
-The first synthesis has not been run yet, so none of the measured values
-below exists.
+The counts below are from the flow's synthesis at SS (the first synthesis
+record of the tile and the first placement record of the top). A node is
+394 to 623 cells (555 on average, the merge tree about 40% of it), well
+above the plan, so depth 3 is the nearest and was chosen. At depth 4 the
+tile synthesized to 60,738 cells.
 
 .. list-table::
    :header-rows: 1
@@ -660,20 +663,26 @@ below exists.
      - First synthesis
    * - node
      - 230 cells
-     - not yet measured
+     - 555 cells on average
    * - ``WINDOW_DEPTH``
      - 4
-     - not yet chosen
+     - 3
    * - tile
      - 26,000 cells
-     - not yet measured
+     - 46,037 cells, 5,340 um2
    * - top's own logic
      - 16,000 cells
-     - not yet measured
+     - 41,811 cells, 5,755 um2
 
-The design review expects a node of 300 to 465 cells (Design review,
-DR-9), which would make depth 3 the nearest. The floorplan below is derived
-from the plan and is redone from the measured cell area.
+The tile and the top both miss their planned counts, by 1.8 and 2.6 times.
+The top's count is mostly flops: the 1,600 weight and control bits are held
+twice (fabric registers and core shadow), each ring controller holds its
+word 3, pointers, timers and maxima, and each collar its read register and
+comparator. Both stay under the sign-off's ceiling.
+
+The floorplan below was derived from the plan. The built floorplan follows
+the measured cell area: the tile keeps its height and notch and grows to
+170 um, and the die grows with it.
 
 Floorplan
 ---------
