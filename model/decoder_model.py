@@ -5,6 +5,11 @@ PATCHES = 4
 BEATS_PER_ROUND = 6
 RING_ENTRIES = 64
 
+# weight-path latency without contention, as the specification gives it for
+# each half of the spine
+WEST_LATENCY = 11
+EAST_LATENCY = 12
+
 SOFT = [1, 6, 13, 21, 29, 37, 45, 53, 61, 69, 77, 85, 93, 101, 109, 117]
 CORR = [4, 2, 1, 0, 0, 0, 0, 0]
 
@@ -230,3 +235,12 @@ class Decoder:
 
     def overrun_rounds(self):
         return sum(t.overruns for t in self.tiles)
+
+    # status figures of a case in which nothing contends
+    def uncontended_latency(self):
+        loaded = [t for t in range(TILES) if self.loaded[t]]
+        return max((EAST_LATENCY if t >= TILES // 2 else WEST_LATENCY for t in loaded), default=0)
+
+    def round_cycle_words(self):
+        longest = [tile.longest_loaded_round() for tile in self.tiles]
+        return [longest[2 * j] | (longest[2 * j + 1] << 16) for j in range(TILES // 2)]

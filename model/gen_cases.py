@@ -16,12 +16,19 @@ CONFIDENT = 127
 
 COMMAND_FLUSH = 1
 COMMAND_APPLY = 2
+COMMAND_FLUSH_LIVE = 3
+
+
+UNCHECKED = 0xFFFFFFFF
 
 
 class Case:
-    def __init__(self, name, final_flush=True, depth=WINDOW_DEPTH):
+    # a timed case leaves every ring and tile free of contention, so its
+    # latency and round times are exact
+    def __init__(self, name, final_flush=True, depth=WINDOW_DEPTH, timed=False):
         self.name = name
         self.depth = depth
+        self.timed = timed
         self.blocks = [[]]
         self.pending = []
         self.lines = []
@@ -49,8 +56,9 @@ class Case:
         self.blocks.append(self.pending)
         self.pending = []
 
-    def flush(self):
-        self.lines.append(("command", COMMAND_FLUSH))
+    # a live flush lets the next beats wait at the input while the flush runs
+    def flush(self, live=False):
+        self.lines.append(("command", COMMAND_FLUSH_LIVE if live else COMMAND_FLUSH))
 
     def beat(self, patch, round_number, llrs, idle=0):
         assert len(llrs) == 8 and 0 <= idle < 32
@@ -121,6 +129,10 @@ class Case:
         meta += [1 if self.final_flush else 0]
         meta += [decoder.rounds_stored, decoder.sequence_errors,
                  decoder.incomplete_rounds, decoder.overrun_rounds()]
+        if self.timed:
+            meta += [decoder.uncontended_latency()] + decoder.round_cycle_words()
+        else:
+            meta += [UNCHECKED] * 5
 
         for name, lines in (("meta", [f"{m:08x}" for m in meta]), ("regs", regs),
                             ("beats", beats), ("pairs", pairs)):
@@ -193,9 +205,15 @@ def burst_workload(rounds=96, spatial=255):
     return case
 
 
-def latency(seed=11, rounds=5):
+def latency(name="latency", seed=0, rounds=5, calibrated=48, spatial=56):
     rng = random.Random(seed)
-    case = Case("latency")
+    case = Case(name, timed=True)
+
+    # A confident time-like weight is then the calibrated one, a multiple of
+    # the growth step, and a spatial edge takes an odd number of steps, so the
+    # exact round times see the lowest bits of both.
+    case.set_spatial([spatial] * TILES)
+    case.set_calibrated([calibrated] * (ANCILLAS * TILES))
     first = lead_in(case, 40, idle=31)
     decisions = [[0] * ANCILLAS for _ in range(TILES)]
     for r in range(rounds):
@@ -334,6 +352,23 @@ def soft_weight_order(depth=WINDOW_DEPTH):
     return case
 
 
+def next_pair_root(depth=WINDOW_DEPTH):
+    case = Case("next_pair_root", depth=depth)
+    case.set_spatial([16] * TILES)
+    first = lead_in(case, 120)
+
+    # Stored round 2 takes the last slot, where node indices pass 63. Its
+    # defects (1, 4) pair with each other, so the search goes on with the
+    # root of (16, 19), node 64, which the defect after the next one carries.
+    decisions = [0] * ANCILLAS
+    for r in range(2 * depth):
+        if r == 2:
+            for ancilla in (1, 4, 16, 19):
+                decisions[ancilla] = 1
+        case.tile_rounds(first + r, all_tiles(confident(decisions)))
+    return case
+
+
 def spatial_weight_change(seed=7, before=20, after=6):
     rng = random.Random(seed)
     case = Case("spatial_weight_change")
@@ -406,6 +441,27 @@ def incomplete_z():
     return case
 
 
+def prime_partial(seed=13, rounds=4):
+    rng = random.Random(seed)
+    case = Case("prime_partial")
+    case.set_spatial([40] * TILES)
+    noise = [NoisyPatch(rng, 0.03, 0.0) for _ in range(TILES)]
+    quiet = [CONFIDENT] * ANCILLAS
+
+    # Patch 1 primes with its X beats alone and the others with beat 0 alone,
+    # so the first stored round compares every other group with the reset
+    # decisions.
+    for patch in range(PATCHES):
+        case.patch_round(patch, 90, quiet, quiet)
+    for patch in range(PATCHES):
+        case.patch_round(patch, 91, quiet, quiet, beats=range(3) if patch == 1 else range(1))
+    # the most confident decisions of 1 come as -128, which weighs as 127
+    for r in range(rounds):
+        llrs_of_tile = [[-128 if llr <= -120 else llr for llr in n.next_round()] for n in noise]
+        case.tile_rounds(92 + r, llrs_of_tile)
+    return case
+
+
 def overrun(depth=WINDOW_DEPTH):
     case = Case("overrun", depth=depth)
     case.set_spatial([255] * TILES)
@@ -428,11 +484,12 @@ def flush_repeat(seed=3):
     case = Case("flush_repeat")
     noise = [NoisyPatch(rng, 0.05, 0.05) for _ in range(TILES)]
     round_number = lead_in(case, 200)
+    # the last flush meets the rounds that follow it at the input
     for count in (2, 0, 1, 5):
         for _ in range(count):
             case.tile_rounds(round_number, [n.next_round() for n in noise])
             round_number += 1
-        case.flush()
+        case.flush(live=count == 5)
     for _ in range(3):
         case.tile_rounds(round_number, [n.next_round() for n in noise])
         round_number += 1
@@ -443,15 +500,18 @@ def all_cases():
     return [
         burst_workload(),
         latency(),
+        latency("round_times", seed=2),
         random_case("random_1", 1),
         random_case("random_2", 2),
         dr2_stale_root(),
         dr3_wrap(),
         dr7_flush_full(),
         soft_weight_order(),
+        next_pair_root(),
         spatial_weight_change(),
         malformed(),
         incomplete_z(),
+        prime_partial(),
         overrun(),
         flush_repeat(),
     ]

@@ -245,6 +245,44 @@ def test_extra_beat_is_dropped_and_counted():
     assert [e.defects for e in decoder.loaded[3]] == [0, 0]
 
 
+def test_partial_prime_compares_with_reset_decisions():
+    zeros = [100] * 48
+    flip = list(zeros)
+    flip[10] = -100
+    flip[24 + 20] = -100
+    beats = patch_beats(3, 1, zeros) + patch_beats(3, 2, zeros, beats=range(1)) + patch_beats(3, 3, flip)
+    decoder = run_beats(beats)
+    assert decoder.incomplete_rounds == 1
+    assert [e.defects for e in decoder.loaded[6]] == [defects(10)]
+    assert [e.defects for e in decoder.loaded[7]] == [defects(20)]
+
+
+# round times and latency of a case without contention
+def test_round_busy_cycles_count_load_grow_and_pair_phases():
+    tile = Tile(0, DEPTH)
+    tile.run_round(Entry(QUIET, defects(0, 4), 0, 16))
+    for r in range(1, DEPTH):
+        tile.run_round(Entry(QUIET, 0, r, 16))
+    first, last = tile.records[0], tile.records[DEPTH - 1]
+    assert not first.paired and first.busy_cycles() == 4 + 10
+    assert last.paired and last.pairs == 1
+    assert last.busy_cycles() == 4 + last.grow_cycles + 1 + 2
+    tile.flush()
+    assert tile.longest_loaded_round() == max(r.busy_cycles() for r in tile.records[:DEPTH])
+
+
+def test_only_timed_cases_give_latency_and_round_times():
+    latency = gen_cases.latency()
+    decoder = latency.run()
+    assert latency.timed
+    assert decoder.uncontended_latency() == 12
+    words = decoder.round_cycle_words()
+    for tile in range(8):
+        longest = (words[tile // 2] >> (16 * (tile % 2))) & 0xFFFF
+        assert longest == decoder.tiles[tile].longest_loaded_round() > 0
+    assert not gen_cases.burst_workload(rounds=2).timed
+
+
 def test_malformed_counters():
     decoder = gen_cases.malformed().run()
     # jumps of patches 1 and 3, short rounds of patch 0 and the prime of patch 1, the seventh beat of patch 2

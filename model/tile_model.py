@@ -4,6 +4,9 @@ ANCILLAS = 24
 BOUNDARY = 31
 GROW_STEP = 8
 GROW_CYCLES = 192
+LOAD_CYCLES = 4
+PAIR_SELECT_CYCLES = 1
+PAIR_WORD_CYCLES = 2
 
 SELF = 0
 UP_LEFT = 1
@@ -85,6 +88,14 @@ class RoundRecord:
     grow_cycles: int
     overrun: bool
     pairs: int
+    paired: bool = False
+
+    # st_busy time of a round that began with a load, when its four words come
+    # one a cycle and the pair FIFO has room: the three words after the first
+    # and the restart, the grow phase, then a select cycle and two cycles for
+    # each pair word when the round pairs
+    def busy_cycles(self):
+        return LOAD_CYCLES + self.grow_cycles + (PAIR_SELECT_CYCLES + PAIR_WORD_CYCLES * self.pairs if self.paired else 0)
 
 
 class Tile:
@@ -190,12 +201,16 @@ class Tile:
             self.load(entry)
         grow_cycles, overrun = self.grow()
         pairs = []
-        if self.count == self.depth or flush:
+        paired = self.count == self.depth or flush
+        if paired:
             pairs = self.pair(flush, overrun)
         if overrun:
             self.overruns += 1
-        self.records.append(RoundRecord(flush, grow_cycles, overrun, len(pairs)))
+        self.records.append(RoundRecord(flush, grow_cycles, overrun, len(pairs), paired))
         return pairs
+
+    def longest_loaded_round(self):
+        return max((r.busy_cycles() for r in self.records if not r.flush), default=0)
 
     def flush(self):
         pairs = []

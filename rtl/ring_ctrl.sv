@@ -123,9 +123,13 @@ module ring_ctrl #(
     end
   end
 
+  // Each byte has its own constant slice. Yosys turns an indexed slice here
+  // into one with a negative start, which Verilator then reads as 0.
   always_ff @(posedge clk) begin
-    if (write_bus) begin
-      defects[8*bus_word +: 8] <= bus_defects;
+    for (int w = 0; w < 3; w++) begin
+      if (write_bus && bus_word == 2'(w)) begin
+        defects[8*w +: 8] <= bus_defects;
+      end
     end
     if (write_bus && bus_word == 2'd2) begin
       round_number <= bus_round;

@@ -43,6 +43,7 @@
     int          response;
     string       what;
     int          id;
+    bit          select;
   } ahb_request_t;
 
   ahb_request_t ahb_queue [$];
@@ -81,7 +82,7 @@
 
   // a write to COMMAND waits one cycle, because its data decides whether it is an ERROR
   function automatic int expected_waits(ahb_request_t request);
-    return (request.write && request.trans != 2'b01 && request.address == REG_COMMAND) ? 1 : 0;
+    return (request.select && request.write && request.trans != 2'b01 && request.address == REG_COMMAND) ? 1 : 0;
   endfunction
 
   function automatic void ahb_finish(ahb_request_t request, bit error, logic [31:0] data, bit aborted);
@@ -175,7 +176,7 @@
         if (ahb_queue.size() > 0) begin
           ahb_address_request = ahb_queue.pop_front();
           ahb_address_pending = 1;
-          hsel = 1'b1;
+          hsel = ahb_address_request.select;
           htrans = ahb_address_request.trans;
           haddr = ahb_address_request.address;
           hwrite = ahb_address_request.write;
@@ -203,8 +204,11 @@
     end
   end
 
+  // a request with select 0 is a transfer to another slave on the bus, which
+  // this slave must let pass with no wait state, no error and no effect
   function automatic int ahb_post(bit write, logic [11:0] address, logic [31:0] data, int response,
-                                  string what = "AHB", logic [2:0] size = 3'd2, logic [1:0] trans = 2'b10);
+                                  string what = "AHB", logic [2:0] size = 3'd2, logic [1:0] trans = 2'b10,
+                                  bit select = 1);
     ahb_request_t request;
 
     request.trans = trans;
@@ -214,6 +218,7 @@
     request.data = data;
     request.response = response;
     request.what = what;
+    request.select = select;
     request.id = ahb_next_id;
     ahb_next_id++;
     ahb_queue.push_back(request);

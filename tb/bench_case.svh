@@ -3,10 +3,11 @@
   localparam int REG_LIMIT = 8192;
   localparam int PAIR_LIMIT = 65536;
   localparam int MEASURED_ROUNDS = 32;
+  localparam int META_WORDS = 20;
 
   string       case_root = "tests/cases";
   string       case_name = "";
-  logic [31:0] case_meta [0:15];
+  logic [31:0] case_meta [0:META_WORDS-1];
   logic [43:0] case_regs [0:REG_LIMIT-1];
   logic [79:0] case_beats [0:BEAT_LIMIT-1];
   logic [31:0] case_pairs [0:PAIR_LIMIT-1];
@@ -19,6 +20,8 @@
   logic [31:0] case_expected_sequence;
   logic [31:0] case_expected_incomplete;
   logic [31:0] case_expected_overrun;
+  logic [31:0] case_expected_latency;
+  logic [31:0] case_expected_round_cycles [4];
 
   // place of each beat in its patch's round, and the measured round it belongs to
   int          beat_place [0:BEAT_LIMIT-1];
@@ -37,6 +40,29 @@
       return 0;
     $fclose(descriptor);
     return 1;
+  endfunction
+
+  // data lines of a hex file, where // lines and blank lines are not data
+  function automatic int data_lines(string path);
+    int    descriptor;
+    int    count = 0;
+    string line;
+
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return -1;
+    while ($fgets(line, descriptor) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] != " " && line[i] != "\n" && line[i] != "\r" && line[i] != "\t") begin
+          count++;
+          break;
+        end
+      end
+    end
+    $fclose(descriptor);
+    return count;
   endfunction
 
   function automatic int defect_key(int tile, int round, int ancilla);
@@ -143,13 +169,11 @@
       end
     end
 
-    foreach (case_meta[i])
-      case_meta[i] = '1;
-    $readmemh({folder, "/meta.hex"}, case_meta);
-    if (case_meta[0] == '1 || case_meta[1] == '1 || case_meta[14] === 'x || case_meta[15] != '1) begin
-      fail($sformatf("%s/meta.hex does not hold 15 words", folder));
+    if (data_lines({folder, "/meta.hex"}) != META_WORDS) begin
+      fail($sformatf("%s/meta.hex does not hold %0d words", folder, META_WORDS));
       return 0;
     end
+    $readmemh({folder, "/meta.hex"}, case_meta);
     case_reg_count = case_meta[0];
     case_beat_count = case_meta[1];
     case_pair_count = 0;
@@ -162,6 +186,9 @@
     case_expected_sequence = case_meta[12];
     case_expected_incomplete = case_meta[13];
     case_expected_overrun = case_meta[14];
+    case_expected_latency = case_meta[15];
+    for (int word = 0; word < 4; word++)
+      case_expected_round_cycles[word] = case_meta[16 + word];
     if (case_reg_count >= REG_LIMIT || case_beat_count >= BEAT_LIMIT || case_pair_count >= PAIR_LIMIT) begin
       fail($sformatf("case %s is larger than the bench holds", name));
       return 0;

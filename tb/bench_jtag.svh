@@ -41,6 +41,10 @@
   localparam int JTAG_RESET = 1;
   localparam int JTAG_IR = 2;
   localparam int JTAG_DR = 3;
+  localparam int JTAG_IR_PAUSED = 4;
+  localparam int JTAG_DR_PAUSED = 5;
+  localparam int JTAG_IR_EMPTY = 6;
+  localparam int JTAG_DR_EMPTY = 7;
 
   int          jtag_requests = 0;
   int          jtag_served = 0;
@@ -48,6 +52,7 @@
   int          jtag_length = 0;
   logic [63:0] jtag_in = '0;
   logic [63:0] jtag_out = '0;
+  int          jtag_split = 0;
 
   initial forever begin
     wait (jtag_requests != jtag_served);
@@ -63,16 +68,39 @@
         jtag_in_idle = 1;
       end
       default: begin
+        bit    ir;
+        bit    paused;
+        string register_name;
+
+        // static variables of this process, so they are set at each request
+        ir = jtag_kind == JTAG_IR || jtag_kind == JTAG_IR_PAUSED || jtag_kind == JTAG_IR_EMPTY;
+        paused = jtag_kind == JTAG_IR_PAUSED || jtag_kind == JTAG_DR_PAUSED;
+        register_name = ir ? "IR" : "DR";
         jtag_enter_idle();
         jtag_move(1);
-        if (jtag_kind == JTAG_IR)
+        if (ir)
           jtag_move(1, "Select-DR-Scan");
-        jtag_move(0, jtag_kind == JTAG_IR ? "Select-IR-Scan" : "Select-DR-Scan");
-        jtag_move(0, jtag_kind == JTAG_IR ? "Capture-IR" : "Capture-DR");
-        for (int i = 0; i < jtag_length; i++)
-          jtag_step(i == jtag_length - 1, jtag_in[i], jtag_out[i]);
-        jtag_move(1, jtag_kind == JTAG_IR ? "Exit1-IR" : "Exit1-DR");
-        jtag_move(0, jtag_kind == JTAG_IR ? "Update-IR" : "Update-DR");
+        jtag_move(0, ir ? "Select-IR-Scan" : "Select-DR-Scan");
+        if (jtag_kind == JTAG_IR_EMPTY || jtag_kind == JTAG_DR_EMPTY) begin
+          // capture, then through Exit1, Pause and Exit2 to Update with nothing shifted
+          jtag_move(1, {"Capture-", register_name});
+          jtag_move(0, {"Exit1-", register_name});
+          jtag_move(1, {"Pause-", register_name});
+          jtag_move(1, {"Exit2-", register_name});
+        end else begin
+          jtag_move(0, {"Capture-", register_name});
+          for (int i = 0; i < jtag_length; i++) begin
+            jtag_step(i == jtag_length - 1 || (paused && i == jtag_split - 1), jtag_in[i], jtag_out[i]);
+            if (paused && i == jtag_split - 1) begin
+              jtag_move(0, {"Exit1-", register_name});
+              jtag_move(0, {"Pause-", register_name});
+              jtag_move(1, {"Pause-", register_name});
+              jtag_move(0, {"Exit2-", register_name});
+            end
+          end
+          jtag_move(1, {"Exit1-", register_name});
+        end
+        jtag_move(0, {"Update-", register_name});
       end
     endcase
     jtag_served++;
@@ -85,6 +113,19 @@
     jtag_requests++;
     wait (jtag_served == jtag_requests);
     data_out = jtag_out;
+  endtask
+
+  // a scan that stops in Pause after split bits and then goes on
+  task automatic jtag_scan_paused(bit ir, int length, int split, logic [63:0] data_in, output logic [63:0] data_out);
+    jtag_split = split;
+    jtag_request(ir ? JTAG_IR_PAUSED : JTAG_DR_PAUSED, length, data_in, data_out);
+  endtask
+
+  // a scan that captures and updates with nothing shifted
+  task automatic jtag_scan_empty(bit ir);
+    logic [63:0] unused;
+
+    jtag_request(ir ? JTAG_IR_EMPTY : JTAG_DR_EMPTY, 0, '0, unused);
   endtask
 
   task automatic jtag_idle(int cycles);

@@ -62,6 +62,9 @@
     read_snapshot(REG_SNAP_LATENCY, value);
     check(value[15:0] != 0, "latency: SNAP_LATENCY reads 0 after rounds were loaded");
     note($sformatf("FIGURE weight_latency_cycles %0d", value[15:0]));
+
+    // more exact round times, from rounds that grow across other edges
+    run_case("round_times");
   endtask
 
   // the model's random cases, with gaps on ro_valid and stalls on pr_ready
@@ -79,7 +82,16 @@
         continue;
       random_gaps = 1;
       pr_ready_mode = 1;
-      replay(-1);
+
+      // an apply of unchanged registers over live traffic leaves the pairs as they were
+      fork
+        replay(-1);
+        begin
+          while (beat_pointer < case_beat_count / 2 && !finished)
+            @(negedge clk);
+          apply_registers();
+        end
+      join
       pr_ready_mode = 0;
       finish_case();
       random_gaps = 0;
@@ -90,7 +102,7 @@
     string names [$];
 
     watchdog_ns = 200000.0;
-    case_list("dr2_stale_root,dr3_wrap,soft_weight_order,spatial_weight_change,overrun,flush_repeat", names);
+    case_list("dr2_stale_root,dr3_wrap,soft_weight_order,next_pair_root,spatial_weight_change,overrun,flush_repeat", names);
     foreach (names[i])
       run_case(names[i]);
   endtask
@@ -131,7 +143,7 @@
     string names [$];
 
     watchdog_ns = 100000.0;
-    case_list("malformed,incomplete_z", names);
+    case_list("malformed,incomplete_z,prime_partial", names);
     foreach (names[i])
       run_case(names[i]);
   endtask
@@ -217,6 +229,11 @@
                                    12'h204, 12'h404, 12'h804, 12'h20C, 12'h80C, 12'h310, 12'hFFC};
     logic [11:0] read_only [12] = '{12'h000, 12'h008, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030,
                                     12'h034, 12'h038, 12'h03C, 12'h040, 12'h044};
+    int          write_ids [40];
+    bit          refused [40];
+    int          phase;
+    int          stalls;
+    bit          streaming;
 
     watchdog_ns = 100000.0;
 
@@ -250,12 +267,34 @@
     reg_expect(REG_SPATIAL1, 32'h2B2A_2928, "write while the core is in reset");
     reg_write(REG_SPATIAL1, 32'h4040_4040);
 
-    // the core leaves reset and the fabric applies by itself
+    // The core leaves reset and the fabric applies by itself while software
+    // writes CAL back to back. The writes before the apply are made, those
+    // that find it pending are refused, and those after it are made again.
     @(negedge clk);
     #(0.4 * clk_period);
     rst_n = 1'b1;
     pairs_received = 0;
-    watch_apply("core reset release");
+    for (int word = 0; word < 40; word++)
+      write_ids[word] = ahb_post(1, REG_CAL0 + 12'(4 * word), 32'h3C00_0000 | word, EXPECT_NOTHING, "write beside the automatic apply");
+    for (int word = 0; word < 40; word++) begin
+      ahb_collect(write_ids[word], error, value);
+      refused[word] = error;
+    end
+    phase = 0;
+    for (int word = 0; word < 40; word++) begin
+      if (phase == 0 && refused[word])
+        phase = 1;
+      else if (phase == 1 && !refused[word])
+        phase = 2;
+      else if (phase == 2 && refused[word])
+        fail($sformatf("CAL%0d refused after writes that the automatic apply let through", word));
+      reg_expect(REG_CAL0 + 12'(4 * word), refused[word] ? 32'hFFFF_FFFF : 32'h3C00_0000 | word,
+                 refused[word] ? "write refused beside the automatic apply" : "write made beside the automatic apply");
+    end
+    check(phase != 0, "no CAL write found the automatic apply pending");
+    wait_status(STATUS_APPLY_PENDING | STATUS_APPLY_NEEDED | STATUS_CORE_RESET, 0, 100, "automatic apply");
+    for (int word = 0; word < 40; word++)
+      reg_write(REG_CAL0 + 12'(4 * word), 32'hFFFF_FFFF);
     repeat (20)
       @(negedge clk);
     check(ro_ready === 1'b1, "ro_ready low after the automatic apply");
@@ -315,6 +354,15 @@
     reg_expect(REG_CTRL, 32'h1, "CTRL after a write to its unnamed bits");
     reg_write(REG_COMMAND, 32'h0);
     reg_expect(REG_STATUS, 32'h0, "STATUS after a command with no bit set");
+
+    // transfers to another slave leave every register as it was
+    void'(ahb_post(1, REG_CTRL, 32'h0, EXPECT_OKAY, "write to another slave", 3'd2, 2'b10, 0));
+    void'(ahb_post(1, REG_COMMAND, COMMAND_APPLY, EXPECT_OKAY, "command to another slave", 3'd2, 2'b10, 0));
+    void'(ahb_post(1, REG_CAL0 + 12'h030, 32'h0, EXPECT_OKAY, "write to another slave", 3'd2, 2'b10, 0));
+    ahb_wait(ahb_post(0, REG_COMMAND, 32'h0, EXPECT_OKAY, "read of another slave", 3'd2, 2'b10, 0));
+    reg_expect(REG_CTRL, 32'h1, "after a write to another slave");
+    reg_expect(REG_STATUS, 32'h0, "after a command to another slave");
+    reg_expect(REG_CAL0 + 12'h030, 32'hA5C3_0F00 ^ (32'h0103_0507 * 12), "after a write to another slave");
 
     // an incrementing burst with a BUSY cycle, taken transfer by transfer
     void'(ahb_post(1, REG_CAL0 + 12'h024, 32'h1357_9BDF, EXPECT_OKAY, "burst", 3'd2, 2'b10));
@@ -389,6 +437,32 @@
     reg_read(REG_STATUS, value);
     check(value[0] == 1'b0, "a refused apply and snapshot command started the apply");
     wait_status(STATUS_SNAPSHOT_PENDING, 0, 400, "snapshot");
+
+    // A round whose Z beats never come, followed at once by the next round,
+    // holds the input for one cycle so that the X ring can write word 3.
+    // Round 18 follows a whole round and takes no gap.
+    @(negedge clk);
+    stalls = 0;
+    streaming = 1;
+    fork
+      begin
+        for (int beat = 0; beat < 3; beat++)
+          patch_beat(0, 15, beat, 0);
+        for (int round = 16; round <= 18; round++)
+          for (int beat = 0; beat < 6; beat++)
+            patch_beat(0, round, beat, round == 18 && beat == 5);
+        streaming = 0;
+      end
+      while (streaming) begin
+        @(negedge clk);
+        if (ro_valid && !ro_ready)
+          stalls++;
+      end
+    join
+    check(stalls == 1, $sformatf("ro_ready low for %0d cycles after a round without its Z beats, expected 1", stalls));
+    take_snapshot();
+    reg_expect(REG_SNAP_ROUNDS, 32'd13, "rounds after one without its Z beats");
+    reg_expect(REG_SNAP_ERRORS, 32'h0001_0000, "one incomplete round");
 
     // enable reaches the core through an apply
     reg_write(REG_CTRL, 32'h0);
@@ -491,6 +565,7 @@
     logic [9:0]  kept;
     logic [31:0] value;
     logic [7:0]  fault_sets [2] = '{8'b0110_1001, 8'b1001_0110};
+    logic [63:0] value64;
 
     watchdog_ns = 150000.0;
     reset_all();
@@ -507,6 +582,17 @@
     jtag_load(IR_BYPASS);
     jtag_reset_by_tms();
     jtag_check_idcode("after five cycles with tms high");
+
+    // scans that pause halfway, and scans that shift nothing
+    jtag_load(IR_BYPASS);
+    jtag_scan_paused(1, 4, 2, {60'b0, IR_IDCODE}, value64);
+    check(value64[3:0] == 4'b0001, $sformatf("JTAG: instruction register captured %b across a pause, expected 0001", value64[3:0]));
+    jtag_scan_paused(0, 32, 13, '0, value64);
+    check(value64[31:0] == IDCODE_VALUE, $sformatf("JTAG: IDCODE shifted out %h across a pause, expected %h", value64[31:0], IDCODE_VALUE));
+    jtag_load(IR_BYPASS);
+    jtag_scan_empty(1);
+    jtag_scan_empty(0);
+    jtag_check_idcode("after an instruction scan that shifted nothing");
 
     // MBIST passing on all SRAMs
     mbist_status(status);
@@ -644,9 +730,14 @@
       replay(-1);
       watch_apply("release after a long core reset");
       begin
+        // test_mode hands the reset to rst_n, so the core leaves reset with it
+        test_mode = 1'b1;
         #(0.45 * clk_period);
         rst_n = 1'b1;
         check_ready_held(2, "in the first cycles after the core reset release");
+        repeat (4)
+          @(negedge clk);
+        test_mode = 1'b0;
         while (beat_pointer < case_beat_count / 3 && !finished)
           @(negedge clk);
 
@@ -692,16 +783,22 @@
   endtask
 
   // Transfers queued to go out from the edge that releases hresetn: a read of
-  // CAL0 first when asked, which returns its reset value, then a write and a
-  // read back.
-  task automatic fabric_reset_with_access(int cycles, logic [31:0] pattern, string when, bit read_first = 0);
-    int read;
+  // a weight or control register first, which returns its reset value, then a
+  // write and a read back.
+  task automatic fabric_reset_with_access(int cycles, logic [31:0] pattern, string when, logic [11:0] read_first);
+    int          read;
+    logic [31:0] reset_value;
 
     fabric_reset_assert();
     repeat (cycles)
       @(negedge hclk);
-    if (read_first)
-      void'(ahb_post(0, REG_CAL0, 32'hFFFF_FFFF, EXPECT_DATA, {"first read after hresetn ", when}));
+    case (read_first)
+      REG_CTRL:     reset_value = 32'h1;
+      REG_SPATIAL0: reset_value = 32'h4040_4040;
+      REG_SPATIAL1: reset_value = 32'h4040_4040;
+      default:      reset_value = 32'hFFFF_FFFF;
+    endcase
+    void'(ahb_post(0, read_first, reset_value, EXPECT_DATA, {"first read after hresetn ", when}));
     void'(ahb_post(1, REG_SPATIAL0, pattern, EXPECT_OKAY, {"write after hresetn ", when}));
     read = ahb_post(0, REG_SPATIAL0, pattern, EXPECT_DATA, {"read back after hresetn ", when});
     fabric_reset_release();
@@ -728,7 +825,7 @@
       begin
         while (beat_pointer < case_beat_count / 6 && !finished)
           @(negedge clk);
-        fabric_reset_with_access(12, 32'h5A6B_7C8D, "in mid-traffic");
+        fabric_reset_with_access(12, 32'h5A6B_7C8D, "in mid-traffic", REG_CTRL);
         check_fabric_cleared("after hresetn in mid-traffic");
         restore_block_zero();
       end
@@ -760,13 +857,19 @@
       @(negedge hclk);
     reg_read(REG_STATUS, value);
     check(value[0] == 1'b1, "apply completed while patch 2 was inside a round");
-    fabric_reset_with_access(1, 32'h3C3C_2D2D, "during a pending apply");
+    fabric_reset_with_access(1, 32'h3C3C_2D2D, "during a pending apply", REG_SPATIAL1);
     reg_read(REG_STATUS, value);
     check(value[0] == 1'b0, $sformatf("STATUS %h after hresetn still shows the apply pending", value));
     check_fabric_cleared("after hresetn during a pending apply");
     restore_block_zero();
-    fabric_reset_with_access(1, 32'h7E7E_8181, "of one cycle", 1);
+    fabric_reset_with_access(1, 32'h7E7E_8181, "of one cycle", REG_CAL0);
     check_fabric_cleared("after hresetn of one cycle");
+    restore_block_zero();
+
+    // flush set but not applied, so that the first read after a short reset must show the clear
+    reg_write(REG_CTRL, 32'h3);
+    fabric_reset_with_access(1, 32'h6F6F_9090, "of one cycle with flush set", REG_CTRL);
+    check_fabric_cleared("after hresetn of one cycle with flush set");
     restore_block_zero();
     replay(-1);
     finish_case();

@@ -88,6 +88,13 @@
     logic [31:0] state;
     int          polls = 0;
 
+    // a live flush still busy ends first, so that this flush does not merge with it
+    do begin
+      read_snapshot(REG_SNAP_STATE, state);
+      polls++;
+    end while (state[0] && polls < 3000 && !finished);
+    check(state[0] == 1'b0, "flush busy never fell before the next flush");
+    polls = 0;
     reg_read(REG_CTRL, control);
     reg_write(REG_CTRL, control | 32'h2);
     apply_registers();
@@ -98,6 +105,24 @@
       polls++;
     end while (state[0] && polls < 3000 && !finished);
     check(state[0] == 1'b0, "flush busy never fell");
+  endtask
+
+  // A flush that meets input: the bench applies it and goes on offering beats
+  // as soon as the input is held for the copy, so the next rounds wait at the
+  // input and are stored while the flush runs.
+  task automatic flush_live();
+    logic [31:0] control;
+    int          waited = 0;
+
+    check(ro_ready === 1'b1, "ro_ready low before a live flush, so its hold cannot be seen");
+    reg_read(REG_CTRL, control);
+    reg_write(REG_CTRL, control | 32'h2);
+    reg_write(REG_COMMAND, COMMAND_APPLY);
+    while (ro_ready === 1'b1 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(ro_ready === 1'b0, "ro_ready never fell for the copy of a live flush");
   endtask
 
   // replays beats up to stop_at (exclusive) or the end of the case
@@ -115,6 +140,7 @@
         case (line[7:0])
           8'd1: flush_window();
           8'd2: write_register_block();
+          8'd3: flush_live();
           default: fail($sformatf("case %s: unknown command %0d", case_name, line[7:0]));
         endcase
         beat_pointer++;
@@ -176,6 +202,22 @@
     reg_read(REG_SNAP_PAIRS, value);
     check(value == pairs_before + pairs_received,
           $sformatf("SNAP_PAIRS %0d, but %0d pairs left on pr_*", value, pairs_before + pairs_received));
+
+    // a case without contention fixes the latency and each tile's longest round
+    if (case_expected_latency != '1) begin
+      reg_read(REG_SNAP_LATENCY, value);
+      check(value == case_expected_latency,
+            $sformatf("SNAP_LATENCY %0d, expected %0d", value, case_expected_latency));
+    end
+    for (int word = 0; word < 4; word++) begin
+      if (case_expected_round_cycles[word] == '1)
+        continue;
+      reg_read(REG_SNAP_ROUND_CYCLES0 + 12'(4 * word), value);
+      check(value == case_expected_round_cycles[word],
+            $sformatf("SNAP_ROUND_CYCLES%0d: tiles %0d and %0d took %0d and %0d cycles at most, expected %0d and %0d",
+                      word, 2 * word, 2 * word + 1, value[15:0], value[31:16],
+                      case_expected_round_cycles[word][15:0], case_expected_round_cycles[word][31:16]));
+    end
   endtask
 
   // One process starts and finishes cases for the runs. Counters are
