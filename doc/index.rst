@@ -20,3 +20,5 @@ shared top.
        them
    * - `Integration notes <integration.rst>`_
      - hand-off views, connection, start-up, power and test access
+   * - `Verification <verification.rst>`_
+     - reference model, testbench runs and the case file format
