@@ -1,0 +1,105 @@
+Runs
+====
+
+Every run that decided something has a record in the level's folder. Slack
+is at SS with 40 ps of uncertainty and 5% derates; before the clock tree it
+uses ideal clocks and the placement estimate of the wires, after routing the
+extracted parasitics. Hold is the worst at SS and FF. Area is standard-cell
+area. A dash marks a figure that the stage does not give.
+
+.. list-table:: Tile ``decoder_tile``
+   :header-rows: 1
+
+   * - Run (record)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first synthesis at depth 4, then 3 (``first_synthesis``)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,406.8 (46,641 cells)
+   * - first placement (``first_placement``)
+     - detailed placement
+     - +71.9
+     - 0
+     - -11.1 / -11.9
+     - -
+     - -
+     - 5,710
+   * - clock tree (``clock_tree``)
+     - clock tree
+     - +40.2
+     - 0
+     - +45.4 / +20.0
+     - -
+     - -
+     -
+   * - routing (``routing``)
+     - GDS
+     - +34.3
+     - 0
+     - +45.5 / +15.9
+     - 0
+     - 0
+     -
+   * - first sign-off (``first_signoff``)
+     - sign-off: FAIL in rtl (recoded state registers) and record
+     - +34.3
+     - 0
+     - +45.5 / +15.9
+     - 0
+     - 0
+     -
+   * - rebuilt without recoding (``rebuild_without_recoding``)
+     - sign-off: PASS
+     - +34.0
+     - 0
+     - +48.9 / +17.0
+     - 0
+     - 0
+     - 5,786 (49,415 cells)
+
+.. list-table:: Top ``decoder``
+   :header-rows: 1
+
+   * - Run (record)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - floorplan on a stand-in tile and the L experiment (``floorplan``,
+       ``l_experiment``)
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,755 (41,811 cells)
+   * - placement stall (``placement_stall``)
+     - global placement, stopped at an overflow of 0.60
+     - -
+     - -
+     - -
+     - -
+     - -
+     -
+   * - first placement (``first_placement``)
+     - detailed placement
+     - -289.0
+     - -110,150
+     - +38.0 (SS)
+     - -
+     - -
+     -
