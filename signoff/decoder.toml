@@ -2,6 +2,10 @@ include = "signoff/decoder.limits.toml"
 design = "designs/decoder.json"
 patience = 4
 
+# CI judges the top early against views of the placed tile
+[vars]
+tile_views = "build/decoder_tile/abstract"
+
 [files]
 synth = "build/decoder/results/asap7/decoder/base/1_2_yosys.v"
 odb = "build/decoder/results/asap7/decoder/base/6_final.odb"
@@ -42,9 +46,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "decoder_tile"
-lef = "build/decoder_tile/abstract/decoder_tile.lef"
+lef = "$tile_views/decoder_tile.lef"
 gds = "build/decoder_tile/results/6_final.gds"
-lib = { slow = "build/decoder_tile/abstract/decoder_tile_slow.lib", typical = "build/decoder_tile/abstract/decoder_tile_typical.lib", fast = "build/decoder_tile/abstract/decoder_tile_fast.lib" }
+lib = { slow = "$tile_views/decoder_tile_slow.lib", typical = "$tile_views/decoder_tile_typical.lib", fast = "$tile_views/decoder_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -168,3 +172,14 @@ sources.VSS = [
   ["M9", 618.754, 165.040], ["M9", 613.754, 165.040], ["M9", 608.754, 165.040], ["M9", 718.754, 165.040],
   ["M9", 713.754, 165.040], ["M9", 708.754, 165.040],
 ]
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "tile_ctrl"
+text = ["default: begin"]
+reason = "the phase register resets to idle and only ever takes one of its five named codes, so the case default for the other three is unreachable"
+
+[[coverage.exclude]]
+module = "mbist_ctrl"
+text = ["default: begin"]
+reason = "the test state resets to idle and only ever takes one of its seven named codes, so the case default for the eighth is unreachable"
