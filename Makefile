@@ -16,10 +16,10 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
-# sources of both levels: lock, design, bench and mutants
+# sources of both levels: lock, design, bench, coverage and mutants
 function:
-	$(SIGNOFF) run signoff/decoder_tile.toml --only lock,design,bench,mutants --out build/signoff_function/decoder_tile
-	$(SIGNOFF) run signoff/decoder.toml --only lock,design,bench,mutants --out build/signoff_function/decoder
+	$(SIGNOFF) run signoff/decoder_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_function/decoder_tile
+	$(SIGNOFF) run signoff/decoder.toml --only lock,design,bench,coverage,mutants --out build/signoff_function/decoder
 
 # the top is judged early on its synthesized netlist, with the tile's placed views
 top-early: top-synth
