@@ -504,8 +504,10 @@ Pair collection
 ---------------
 
 ``pair_collect`` takes pairs from the eight tiles into a 16-entry FIFO that
-drives ``pr_*``. Each tile's pairs first pass a two-entry register slice
-beside the tile. A round-robin arbiter grants one tile a cycle, starting after
+drives ``pr_*``. Each tile's pairs pass a two-entry register slice beside
+the tile and one more for each column between the tile and the collector.
+The collector chooses the next tile a cycle ahead, so every ready and the
+data select come from registers. A choice is kept while the FIFO is full. A round-robin arbiter grants one tile a cycle, starting after
 the last tile granted, so each tile with a pair waiting is granted at least
 once in eight cycles. The order of pairs from one tile is kept. The order
 between tiles is not specified.

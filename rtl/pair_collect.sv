@@ -16,39 +16,49 @@ module pair_collect (
   output logic            pair_sent
 );
 
-  logic [2:0]  last_grant;
-  logic [2:0]  grant;
-  logic        granted;
+  logic [2:0]  select;
+  logic        select_valid;
+  logic [2:0]  next_select;
+  logic        next_valid;
   logic [2:0]  candidate;
+  logic        hold;
+  logic        push_valid;
   logic        push_ready;
   logic        pop_valid;
   logic        pop_ready;
   logic [31:0] pop_data;
   logic        sent;
 
-  // round robin, starting after the last tile granted
+  // The tile is chosen a cycle ahead, so every ready and the data select come
+  // from registers: the streams of the far columns end here after 400 um.
+  assign push_valid = select_valid & in_valid[select];
+  assign hold = push_valid & ~push_ready;
+
   always_comb begin
-    grant = last_grant;
-    granted = 1'b0;
+    in_ready = 8'd0;
+    in_ready[select] = select_valid & push_ready;
+  end
+
+  // round robin, starting after the tile chosen last
+  always_comb begin
+    next_select = select;
+    next_valid = 1'b0;
     for (int k = 1; k <= 8; k++) begin
-      candidate = last_grant + 3'(k);
-      if (!granted && in_valid[candidate]) begin
-        grant = candidate;
-        granted = 1'b1;
+      candidate = select + 3'(k);
+      if (!next_valid && in_valid[candidate]) begin
+        next_select = candidate;
+        next_valid = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    in_ready = 8'd0;
-    in_ready[grant] = granted & push_ready;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= 3'd7;
-    end else if (granted && push_ready) begin
-      last_grant <= grant;
+      select <= 3'd7;
+      select_valid <= 1'b0;
+    end else if (!hold) begin
+      select <= next_select;
+      select_valid <= next_valid;
     end
   end
 
@@ -58,9 +68,9 @@ module pair_collect (
   ) u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push_valid (granted),
+    .push_valid (push_valid),
     .push_ready (push_ready),
-    .push_data  (in_data[grant]),
+    .push_data  (in_data[select]),
     .pop_valid  (pop_valid),
     .pop_ready  (pop_ready),
     .pop_data   (pop_data)
