@@ -103,3 +103,11 @@ area. A dash marks a figure that the stage does not give.
      - -
      - -
      -
+   * - second placement, one pair slice per column (``second_placement``)
+     - clock tree
+     - -176.4
+     - -8,708
+     - -
+     - -
+     - -
+     -
