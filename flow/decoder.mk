@@ -33,9 +33,18 @@ DECODER_FLOORPLAN_INPUTS = $(DECODER_RESULTS)/1_2_yosys.v $(DECODER_RESULTS)/1_s
   $(wildcard build/decoder_tile/abstract/decoder_tile.lef)
 DECODER_PLACE_INPUTS = $(DECODER_RESULTS)/2_floorplan.odb $(call decoder_settings,place) flow/decoder/global_place_pre.tcl \
   flow/decoder/global_place_post.tcl flow/decoder/detail_place_pre.tcl flow/decoder/detail_place_post.tcl \
-  flow/decoder/scan_stitch.tcl flow/decoder/scan_util.tcl flow/decoder/pins.tcl
+  flow/decoder/scan_stitch.tcl flow/decoder/scan_util.tcl flow/decoder/pins.tcl \
+  flow/decoder/pair_slices.tcl
 
-.PHONY: top-synth top-floorplan top-place decoder-force
+DECODER_CTS_INPUTS = $(DECODER_RESULTS)/3_place.odb $(call decoder_settings,cts) flow/decoder/cts_pre.tcl \
+  flow/decoder/post_cts.tcl flow/decoder/notch_cells.tcl flow/decoder/floorplan_util.tcl flow/decoder/flow.sdc \
+  flow/decoder/scan_restitch.tcl \
+  constraints/decoder/func.sdc
+DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route)
+DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) \
+  $(wildcard build/decoder_tile/results/6_final.gds)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final decoder-force
 decoder-force:
 
 $(DECODER_TECH_LEF): $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -73,8 +82,54 @@ $(DECODER_WORK)/place.done: $(DECODER_HASH)/place.sha
 
 top-place: $(DECODER_WORK)/place.done
 
+$(DECODER_HASH)/cts.sha: $(DECODER_WORK)/place.done decoder-force
+	$(call decoder_section,cts,sources|corners|clock tree)
+	$(call decoder_hash,cts,$(DECODER_CTS_INPUTS))
+
+$(DECODER_WORK)/cts.done: $(DECODER_HASH)/cts.sha
+	$(DECODER_ORFS) clean_cts
+	$(DECODER_ORFS) do-cts
+	touch $@
+
+top-cts: $(DECODER_WORK)/cts.done
+
+# detailed routing starts only from a global route without overflow: the
+# global router stops with an error on overflow, and its congestion report
+# must not exist
+$(DECODER_HASH)/route.sha: $(DECODER_WORK)/cts.done decoder-force
+	$(call decoder_section,route,sources|corners|global route|detailed route)
+	$(call decoder_hash,route,$(DECODER_ROUTE_INPUTS))
+
+$(DECODER_WORK)/route.done: $(DECODER_HASH)/route.sha
+	$(DECODER_ORFS) clean_route
+	rm -f $(DECODER_WORK)/reports/asap7/decoder/base/congestion.rpt
+	$(DECODER_ORFS) do-5_1_grt
+	test ! -s $(DECODER_WORK)/reports/asap7/decoder/base/congestion.rpt
+	$(DECODER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+top-route: $(DECODER_WORK)/route.done
+
+$(DECODER_HASH)/final.sha: $(DECODER_WORK)/route.done decoder-force
+	$(call decoder_section,final,sources|corners|final)
+	$(call decoder_hash,final,$(DECODER_FINAL_INPUTS))
+
+$(DECODER_WORK)/final.done: $(DECODER_HASH)/final.sha
+	rm -f $(DECODER_RESULTS)/6_*
+	$(DECODER_ORFS) do-finish
+	$(DECODER_ORFS) do-gds
+	touch $@
+
+top-final: $(DECODER_WORK)/final.done
+
 # the placement picture of the run records
 .PHONY: top-picture
 top-picture: $(DECODER_WORK)/place.done
 	DECODER_PICTURE_SOURCE=$(DECODER_RESULTS)/3_place.odb DECODER_PICTURE=$(CURDIR)/runs/decoder/floorplan.png \
 	  DECODER_PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/decoder/picture.tcl < /dev/null
+
+# the routed picture of the run records
+.PHONY: top-routed-picture
+top-routed-picture: $(DECODER_WORK)/final.done
+	DECODER_PICTURE_SOURCE=$(DECODER_RESULTS)/6_final.odb DECODER_PICTURE=$(CURDIR)/runs/decoder/routed.png \
+	  DECODER_PICTURE_WIDTH=900 DECODER_PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/decoder/picture.tcl < /dev/null

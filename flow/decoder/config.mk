@@ -78,6 +78,27 @@ export POST_DETAIL_PLACE_TCL = flow/decoder/detail_place_post.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {90 40}
 
 # clock tree
+# the tree balances the tiles' insertion delay from their Liberty
+# (min_clock_tree_path and max_clock_tree_path on clk)
 export PRE_CTS_TCL = flow/decoder/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/decoder/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+# the stage drops the placement variables, and its legalization after repair
+# needs the same reach
+export DECODER_LEGALIZE_ARGS := $(DETAIL_PLACEMENT_ARGS)
+
+# global route
+# repair after global routing legalizes its buffers with the tiles as blocks,
+# which would move the collar cells out of the notches, and a buffer dropped
+# over a tile lies beyond the legalizer's default reach; timing is repaired
+# once, after the clock tree
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# final and GDS
+# the fakeram has no layout, so its cell stays empty in the GDS
+export ADDITIONAL_GDS = build/decoder_tile/results/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram_256x64

@@ -2,6 +2,7 @@
 # before their collars; their clock pins leave the clock net while it builds,
 # and post_cts.tcl hangs each on the leaf net of its read register
 source flow/decoder/floorplan_util.tcl
+source flow/decoder/notch_cells.tcl
 
 foreach sram [insts_of_master fakeram_256x64] {
   set clock_pin [$sram findITerm clk]
@@ -11,3 +12,8 @@ foreach sram [insts_of_master fakeram_256x64] {
   $clock_pin disconnect
   puts "[$sram getName]: clk detached for the clock tree"
 }
+
+# the platform's clock wire estimate is 51 ohm/um; the tree runs on M4 to M7
+set_wire_rc -clock -layer M5
+
+set_notch_cells FIRM

@@ -37,19 +37,65 @@ set spine [um $::env(SPINE_HEIGHT)]
 set lower_y [snap [um $::env(EDGE_Y)] [$core yMin] $row_height]
 set upper_y [snap [expr {$lower_y + $tile_height + $spine}] [$core yMin] $row_height]
 
+# the tile's pins lie on its own tracks; the router finds no access to some
+# of them unless the placed tile puts them on the top's tracks as well, so a
+# tile moves by whole rows and sites until every signal pin is on a track
+proc off_tracks {inst} {
+  set block [ord::get_db_block]
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL"} continue
+      set placed [$iterm getBBox]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [$grid getGridPatternY 0] origin count step
+        set centre [expr {([$placed yMin] + [$placed yMax]) / 2}]
+      } else {
+        lassign [$grid getGridPatternX 0] origin count step
+        set centre [expr {([$placed xMin] + [$placed xMax]) / 2}]
+      }
+      if {($centre - $origin) % $step != 0} {
+        incr off
+      }
+      break
+    }
+  }
+  return $off
+}
+
+proc place_on_tracks {inst x y site_width row_height} {
+  foreach dy {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8} {
+    foreach dx {0 1 -1 2 -2 3 -3} {
+      $inst setLocation [expr {$x + $dx * $site_width}] [expr {$y + $dy * $row_height}]
+      if {![off_tracks $inst]} {
+        return
+      }
+    }
+  }
+  error "[$inst getName]: no place within eight rows and three sites puts its pins on the tracks"
+}
+
 foreach tile $tiles {
   set id [tile_id $tile]
   set column [expr {$id / 2}]
   set x [snap [expr {[um $::env(EDGE_X)] + $column * ($tile_width + $channel)}] [$core xMin] $site_width]
   if {$id % 2 == 0} {
     $tile setOrient $upper_orient
-    $tile setLocation $x $upper_y
+    place_on_tracks $tile $x $upper_y $site_width $row_height
   } else {
     $tile setOrient $lower_orient
-    $tile setLocation $x $lower_y
+    place_on_tracks $tile $x $lower_y $site_width $row_height
   }
   $tile setPlacementStatus FIRM
-  puts "tile [$tile getName] id $id column $column [$tile getOrient] at [ord::dbu_to_microns $x] [ord::dbu_to_microns [lindex [$tile getLocation] 1]]"
+  puts "tile [$tile getName] id $id column $column [$tile getOrient] at [ord::dbu_to_microns [lindex [$tile getLocation] 0]] [ord::dbu_to_microns [lindex [$tile getLocation] 1]]"
 }
 
 # SRAMs in the notches, pin edge facing the tile across the collar

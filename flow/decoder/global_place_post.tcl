@@ -2,4 +2,5 @@
 set sram_master [[ord::get_db] findMaster fakeram_256x64]
 $sram_master setType BLOCK
 
+source flow/decoder/pair_slices.tcl
 source flow/decoder/scan_stitch.tcl

@@ -12,6 +12,15 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# the routed picture shows the signal wires too
+if {[info exists ::env(DECODER_PICTURE_ROUTING)]} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Layers/M8" visible false
+  gui::set_display_controls "Layers/M9" visible false
+  gui::set_display_controls "Layers/V7" visible false
+  gui::set_display_controls "Layers/V8" visible false
+}
+
 # spine units, one colour each, west to east
 set units {
   {u_readout_if/* u_weight_unit/*}

@@ -1,4 +1,5 @@
 source flow/decoder/floorplan_util.tcl
+source flow/decoder/notch_cells.tcl
 
 # each SRAM joins the leaf net that clocks most of the flops its read data
 # reaches through at most three gates, which are its collar's read register
@@ -49,8 +50,25 @@ foreach sram [insts_of_master fakeram_256x64] {
   puts "[$sram getName]: clk on $leaf ([dict get $leaves $leaf] read register flops)"
 }
 
+source flow/decoder/scan_restitch.tcl
+
 # port budgets follow the built tree: read the constraints again before repair
 set ::clock_tree_built 1
 source $::env(DECODER_SDC)
+# scan_en and test_mode are constants in every sign-off mode and are left free
+# here only for hold repair on the shift paths; their setup at the core period,
+# from the core clock's mean arrival to 9,000 enables over the die and into
+# the fabric flops, is no path of any mode and would take the repair's effort
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+# the SRAM clock pins and the scan order changed the netlist since the last
+# estimate
+estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+
+# the tiles are cover cells while the repaired cells are legalized, as in
+# detailed placement, so the collar cells may move in their notch rows
+set_notch_cells PLACED
+set tile_master [[ord::get_db] findMaster decoder_tile]
+$tile_master setType COVER
+detailed_placement {*}$::env(DECODER_LEGALIZE_ARGS)
+$tile_master setType BLOCK

@@ -5,7 +5,6 @@ source flow/decoder/scan_util.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-set band [ord::microns_to_dbu 12]
 
 proc port_net {name} {
   set block [ord::get_db_block]
@@ -35,28 +34,52 @@ proc first_stage {flop root} {
   return 0
 }
 
+proc port_x {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# each chain takes a band of the clock's flops by y and runs out from its scan
+# input and back, west of the ports and then east, taking every other flop on
+# the way out and the rest on the way back, so that it ends next to its scan
+# output; a chain that ended at the far side of its span drove its output over
+# up to 600 um of wire
 foreach {root first count} {clk 32 5 hclk 37 3} {
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {[clock_root [$inst findITerm CLK]] ne $root} continue
     lassign [$inst getLocation] x y
-    lappend flops [list [expr {$x / $band}] $y $inst]
+    lappend flops [list $x $y $inst]
   }
-  set flops [lsort -integer -index 0 $flops]
+  set flops [lsort -integer -index 1 $flops]
   set total [llength $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set start [expr {$chain * $total / $count}]
-    set end [expr {($chain + 1) * $total / $count - 1}]
+    set port [expr {$first + $chain}]
+    set turn [port_x "scan_out\[$port\]"]
+    set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
 
-    # snake through the bands of the chain's span
-    set ordered {}
-    foreach entry [lrange $flops $start $end] {
-      lassign $entry column y inst
-      lappend ordered [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    set west {}
+    set east {}
+    foreach entry $band {
+      if {[lindex $entry 0] < $turn} {
+        lappend west $entry
+      } else {
+        lappend east $entry
+      }
     }
-    set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lsort -integer -index 0 $ordered]
+    set ordered {}
+    foreach side [list $west $east] outward {-decreasing -increasing} {
+      set side [lsort -integer -index 0 $outward $side]
+      set back {}
+      foreach {out in} $side {
+        lappend ordered $out
+        if {$in ne ""} {
+          set back [linsert $back 0 $in]
+        }
+      }
+      lappend ordered {*}$back
+    }
     set chain_flops [lmap entry $ordered {lindex $entry 2}]
     set final [expr {[llength $chain_flops] - 1}]
     set last $final
@@ -68,7 +91,6 @@ foreach {root first count} {clk 32 5 hclk 37 3} {
       set chain_flops [concat [lreplace $chain_flops $last $last] [list $keeper]]
     }
 
-    set port [expr {$first + $chain}]
     set previous [port_net "scan_in\[$port\]"]
     foreach flop $chain_flops {
       [$flop findITerm SI] connect $previous

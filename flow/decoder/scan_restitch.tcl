@@ -1,0 +1,189 @@
+# the chains of scan_stitch.tcl keep their flops, their ends and their tails,
+# and are reordered once the tree is built so that neighbours share a leaf
+# buffer: a chain that wandered between the gated shadow registers, about
+# 100 ps early, and the free ones asked for 11,000 hold buffers on its shift
+# paths. Each clock gate's flops form one run, and each run goes out from the
+# scan ports and back along its leaf clusters, so the chain still ends at its
+# port.
+set block [ord::get_db_block]
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# the scan input that a net reaches, through buffers
+proc next_scan_input {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+        if {[is_buffer $inst] && ![string match scan_out_buffer_* [$inst getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+# the first clock gate above a clock pin, or the root
+proc clock_domain {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return root
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return root
+    }
+  }
+  return root
+}
+
+proc port_x {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc centre_x {flops} {
+  set sum 0
+  foreach flop $flops {
+    incr sum [lindex [$flop getLocation] 0]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+# out from the port and back, every other leaf cluster on the way out
+proc out_and_back {clusters turn} {
+  set ordered {}
+  foreach side {west east} {
+    set entries {}
+    foreach flops $clusters {
+      set x [centre_x $flops]
+      if {($side eq "west") == ($x < $turn)} {
+        lappend entries [list [expr {abs($x - $turn)}] $flops]
+      }
+    }
+    set entries [lsort -integer -index 0 $entries]
+    set back {}
+    set outward 1
+    foreach entry $entries {
+      set direction [expr {($side eq "west") == $outward ? "-decreasing" : "-increasing"}]
+      set sorted {}
+      foreach flop [lindex $entry 1] {
+        lappend sorted [list [lindex [$flop getLocation] 0] $flop]
+      }
+      set flops [lmap item [lsort -integer -index 0 $direction $sorted] {lindex $item 1}]
+      if {$outward} {
+        lappend ordered {*}$flops
+      } else {
+        set back [concat $flops $back]
+      }
+      set outward [expr {!$outward}]
+    }
+    lappend ordered {*}$back
+  }
+  return $ordered
+}
+
+for {set port 32} {$port < 40} {incr port} {
+  set head_net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set tail_buffer [$block findInst scan_out_buffer_$port]
+  if {$tail_buffer eq "NULL"} {
+    error "scan chain $port has no scan_out_buffer_$port"
+  }
+  set tail_net [[$tail_buffer findITerm A] getNet]
+
+  # walk the chain from its scan input
+  set flops {}
+  set net $head_net
+  set first_input ""
+  while {$net ne $tail_net} {
+    set input [next_scan_input $net]
+    if {$input eq ""} {
+      error "scan chain $port breaks after [llength $flops] flops at net [$net getName]"
+    }
+    if {$first_input eq ""} {
+      set first_input $input
+    }
+    set flop [$input getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+    if {[llength $flops] > 5000} {
+      error "scan chain $port does not reach scan_out_buffer_$port"
+    }
+  }
+  set head_net [$first_input getNet]
+  set tail [lindex $flops end]
+
+  # clusters by leaf clock net, runs by clock gate
+  set clusters {}
+  foreach flop [lrange $flops 0 end-1] {
+    set clock [$flop findITerm CLK]
+    dict lappend clusters [list [clock_domain $clock] [[$clock getNet] getName]] $flop
+  }
+  set domains {}
+  dict for {key members} $clusters {
+    dict lappend domains [lindex $key 0] $members
+  }
+  set turn [port_x "scan_out\[$port\]"]
+  set ordered {}
+  foreach domain [lsort [dict keys $domains]] {
+    lappend ordered {*}[out_and_back [dict get $domains $domain] $turn]
+  }
+  lappend ordered $tail
+  if {[llength $ordered] != [llength $flops]} {
+    error "scan chain $port: [llength $ordered] flops reordered of [llength $flops]"
+  }
+
+  set previous $head_net
+  foreach flop $ordered {
+    set input [$flop findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  puts "scan chain $port: [llength $ordered] flops in [dict size $clusters] leaf clusters under [dict size $domains] clock domains"
+}
+
+# buffers left driving nothing once their scan input moved
+set count 0
+while {1} {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
+      lappend unloaded $inst $output
+    }
+  }
+  if {![llength $unloaded]} break
+  foreach {inst output} $unloaded {
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr count
+  }
+}
+puts "scan restitch: $count unloaded buffers removed"
