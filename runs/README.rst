@@ -111,3 +111,19 @@ area. A dash marks a figure that the stage does not give.
      - -
      - -
      -
+   * - clock tree, on the placement with the slices spread (``clock_tree``)
+     - clock tree
+     - -12.0
+     - -32.3
+     - +34.5 / +9.2
+     - -
+     - -
+     -
+   * - global routing (``route_pin_access``)
+     - stopped in pin access (DRT-0073 on the tiles' ``wl_data`` pins)
+     - -
+     - -
+     - -
+     - -
+     - -
+     -

@@ -5,7 +5,11 @@ The first placement missed by 289 ps on the far tiles' pair streams, which
 crossed about 370 um in one cycle. The RTL then gave each tile one pair
 slice per column between the tile and the collector (four stages for
 column 0, one for column 3), and the top was synthesized and placed again
-by ``make top-place`` on the routed tile's views.
+by ``make top-place`` on the routed tile's views. As placed, the slices of
+each stream sat beside their tile and the path still missed by 256 ps, so
+``flow/decoder/pair_slices.tcl`` now spreads them along the spine after
+global placement (pair slice placement record). The figures below are of
+that placement.
 
 The placed database was timed in a session of its own with the functional
 constraints (``constraints/decoder/func.sdc``, so ``scan_en`` and
@@ -43,7 +47,9 @@ The collector now chooses the next tile a cycle ahead and keeps the choice
 while its FIFO is full, so every ``in_ready`` and the data select come from
 registers, and the choice itself ends in a flop. The order within a tile
 and the round robin are unchanged, and the twelve bench runs pass. The top
-has not been placed again with this change.
+has not been placed again with this change. After the clock tree and its
+repair, the placement without the change missed by 12 ps on three
+``scan_in`` endpoints only (clock tree record).
 
 .. list-table::
    :header-rows: 1

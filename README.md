@@ -23,15 +23,17 @@ Not signed off. The tile `decoder_tile` signs off: a full
 passed, the rest not applicable), with its figures recorded in
 runs/signoff.csv. The top `decoder` has been placed and its clock tree
 built, but not routed: its global routing stops on DRT-0073 (no access
-point for the tiles' `wl_data` pins at the notch edge), so its GDS and its
+point for the tiles' `wl_data` pins at the notch edge; the floorplan now
+puts the tiles on the top's tracks, not yet rebuilt), so its GDS and its
 full sign-off run are missing, and every check that needs them stands in
 signoff/pending. Its sources pass sign-off's lock, design, bench, coverage
 and mutants checks, and its early run passes.
 
 The top's placed worst setup slack at SS is -176 ps, in pair collection
-(runs/decoder/second_placement.rst). The RTL now chooses the collector's next
-tile a cycle ahead to remove that path; the top has not been placed again
-with it.
+(runs/decoder/second_placement.rst), and -12 ps after the clock tree and its
+repair, on three `scan_in` endpoints. The RTL now chooses the collector's
+next tile a cycle ahead to remove the pair-collection path; the top has not
+been placed again with it.
 
 `WINDOW_DEPTH` is 3, the depth whose tile comes nearest the planned 26,000
 cells. The node came out at 555 cells against 230 in the plan, so the tile
@@ -63,7 +65,7 @@ af34235, and the bench, coverage and mutant figures from commit d511d61.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top -176 ps placed | tile sign-off; runs/decoder/second_placement.rst |
+| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top -176 ps placed, -12 ps after the clock tree | tile sign-off; runs/decoder/second_placement.rst, clock_tree.rst |
 | hold at FF | 0 ps | tile +17.0 ps | tile sign-off |
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
