@@ -77,7 +77,7 @@ af34235, and the bench, coverage and mutant figures from commit d511d61.
 | static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.29% (4.67 mW); top not run | tile sign-off |
 | tile cells | about 26,000 | 46,037 | first synthesis |
 | top's own cells | about 16,000 | 41,811 | first synthesis |
-| mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` (tile at b285d37, top at d511d61) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
 | sign-off | SIGNOFF PASS at both levels | tile PASS; top not run | build/signoff/NAME/report.json |
 
