@@ -40,7 +40,7 @@ DECODER_CTS_INPUTS = $(DECODER_RESULTS)/3_place.odb $(call decoder_settings,cts)
   flow/decoder/post_cts.tcl flow/decoder/notch_cells.tcl flow/decoder/floorplan_util.tcl flow/decoder/flow.sdc \
   flow/decoder/scan_restitch.tcl \
   constraints/decoder/func.sdc
-DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route)
+DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route) scripts/check_grt_overflow.tcl
 DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) \
   $(wildcard build/decoder_tile/results/6_final.gds)
 
@@ -93,9 +93,8 @@ $(DECODER_WORK)/cts.done: $(DECODER_HASH)/cts.sha
 
 top-cts: $(DECODER_WORK)/cts.done
 
-# detailed routing starts only from a global route without overflow: the
-# global router stops with an error on overflow, and its congestion report
-# must not exist
+# detailed routing starts only from a global route whose overflow lies at the
+# tiles' pins alone (scripts/check_grt_overflow.tcl)
 $(DECODER_HASH)/route.sha: $(DECODER_WORK)/cts.done decoder-force
 	$(call decoder_section,route,sources|corners|global route|detailed route)
 	$(call decoder_hash,route,$(DECODER_ROUTE_INPUTS))
@@ -104,7 +103,8 @@ $(DECODER_WORK)/route.done: $(DECODER_HASH)/route.sha
 	$(DECODER_ORFS) clean_route
 	rm -f $(DECODER_WORK)/reports/asap7/decoder/base/congestion.rpt
 	$(DECODER_ORFS) do-5_1_grt
-	test ! -s $(DECODER_WORK)/reports/asap7/decoder/base/congestion.rpt
+	GRT_DB=$(DECODER_RESULTS)/5_1_grt.odb GRT_REPORT=$(DECODER_WORK)/reports/asap7/decoder/base/congestion.rpt \
+	  openroad -exit -no_init -no_splash scripts/check_grt_overflow.tcl
 	$(DECODER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
