@@ -19,6 +19,8 @@ read_db $::env(TIMING_DB)
 
 # placement parasitics with the platform's layer RC, unless a SPEF is given
 source $platform/setRC.tcl
+# the platform's clock wire estimate is 51 ohm/um, the tree runs on M4 to M7
+set_wire_rc -clock -layer M5
 if {[info exists ::env(TIMING_SPEF)]} {
   read_spef $::env(TIMING_SPEF)
 } else {
