@@ -11,10 +11,16 @@ FLAT_TIMING_OUT ?= build/flat_timing
 FLAT_TIMING_MODES ?= func shift mbist
 FLAT_TIMING_CORNERS ?= SS FF
 FLAT_TIMING_THREADS ?= 4
+MBIST_NETLIST_OUT ?= build/mbist_netlist
+MBIST_NETLIST_FAULT ?= 5
+MBIST_NETLIST_TIMEOUT ?= 3600
+IR_MAPS_DATABASE ?= $(DECODER_RESULTS)/6_final.odb
+IR_MAPS_TILE_LEF ?= build/decoder_tile/abstract/decoder_tile.lef
+IR_MAPS_OUT ?= runs/decoder/ir
 
-.PHONY: checks xcheck vt-share scan-shift flat-timing
+.PHONY: checks xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist
 
-checks: xcheck vt-share scan-shift flat-timing
+checks: xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist
 
 # four-state simulation out of reset, on the RTL and on the netlists unless
 # XCHECK_NETLISTS is empty
@@ -48,3 +54,16 @@ flat-timing:
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# the tile run's static drop over each tile placement, added to the top run's
+# drop at that tile's supply pins; the LEF gives the outline when the database
+# is a DEF
+ir-maps:
+	openroad -exit -no_splash -threads 1 -python scripts/ir_maps.py --top-out $(CHECKS_TOP_OUT) --tile-out $(CHECKS_TILE_OUT) \
+	  --placement $(IR_MAPS_DATABASE) --tile-lef $(IR_MAPS_TILE_LEF) --out $(IR_MAPS_OUT)
+
+# March C- through the TAP on the top's netlist with the tile's, once on good
+# SRAMs and once with a stuck cell in SRAM MBIST_NETLIST_FAULT
+mbist-netlist:
+	scripts/mbist_netlist/run.sh -top $(CHECKS_TOP_NETLIST) -tile $(CHECKS_TILE_NETLIST) \
+	  -fault $(MBIST_NETLIST_FAULT) -timeout $(MBIST_NETLIST_TIMEOUT) -out $(MBIST_NETLIST_OUT)
