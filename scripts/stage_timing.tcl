@@ -8,12 +8,13 @@ if {[info exists ::env(TIMING_TILE_DIR)]} {
 }
 set libraries [dict create SS {SS slow} FF {FF fast}]
 lassign [dict get $libraries $corner] kit tile
+define_corners $corner
 foreach lib [glob $platform/lib/NLDM/*_${kit}_nldm*.lib*] {
-  read_liberty $lib
+  read_liberty -corner $corner $lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
 if {[file exists $tile_dir/decoder_tile_$tile.lib]} {
-  read_liberty $tile_dir/decoder_tile_$tile.lib
+  read_liberty -corner $corner $tile_dir/decoder_tile_$tile.lib
 }
 read_db $::env(TIMING_DB)
 
