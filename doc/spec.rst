@@ -886,16 +886,26 @@ shared bus.
    * - ``hclk``, ``hresetn``, AHB-Lite
      - south, centred on the west half
      - M5
-   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+   * - ``scan_in[15:8]``, ``scan_out[15:8]``, then ``tck``, ``trst_n``,
+       ``tms``, ``tdi``, ``tdo``
      - south, middle
      - M5
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ``scan_in[23:16]``, ``scan_out[23:16]``, ``scan_en``, ``test_mode``,
+       ``scan_in[39:32]``, ``scan_out[39:32]``
      - south, centred on the east half
      - M5
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south, 4 um from the west end
+     - M5
+   * - ``scan_in[31:24]``, ``scan_out[31:24]``
+     - south, 4 um from the east end
+     - M5
 
-The top routes signals up to M7, and M7 crosses the tiles. Signals from the
-south edge reach the spine through the channels and on M7 over the lower
-row.
+The top routes signals up to M7. The global router finds no vertical
+capacity over a tile, so signals from the south edge reach the spine
+through the channels and along the die's west and east ends. Each pin
+group sits beside the channel or die end that its nets take, and each
+tile's chains go to the group nearest its column.
 
 Clocking
 --------

@@ -26,7 +26,8 @@ endef
 
 DECODER_SYNTH_INPUTS = $(call decoder_settings,synth) flow/decoder/flow.sdc constraints/decoder/func.sdc \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/decoder.json"))["files"]))' 2>/dev/null) \
-  $(wildcard designs/decoder.json $(SYNTH_NETLIST_FILES) build/decoder_tile/abstract/decoder_tile_*.lib)
+  $(wildcard designs/decoder.json $(SYNTH_NETLIST_FILES) build/decoder_tile/abstract/decoder_tile_*.lib \
+  build/decoder_tile/abstract/decoder_tile.lef)
 DECODER_FLOORPLAN_INPUTS = $(DECODER_RESULTS)/1_2_yosys.v $(DECODER_RESULTS)/1_synth.sdc $(call decoder_settings,floorplan) \
   $(wildcard flow/decoder/floorplan*.tcl) flow/decoder/notch_rows.tcl flow/decoder/pins.tcl \
   flow/decoder/pdn.tcl flow/decoder/bumps.tcl flow/decoder/scan_swap.tcl flow/decoder/scan_util.tcl $(DECODER_TECH_LEF) \
@@ -40,7 +41,7 @@ DECODER_CTS_INPUTS = $(DECODER_RESULTS)/3_place.odb $(call decoder_settings,cts)
   flow/decoder/post_cts.tcl flow/decoder/notch_cells.tcl flow/decoder/floorplan_util.tcl flow/decoder/flow.sdc \
   flow/decoder/scan_restitch.tcl \
   constraints/decoder/func.sdc
-DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route) scripts/check_grt_overflow.tcl
+DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route)
 DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) \
   $(wildcard build/decoder_tile/results/6_final.gds)
 
@@ -93,8 +94,9 @@ $(DECODER_WORK)/cts.done: $(DECODER_HASH)/cts.sha
 
 top-cts: $(DECODER_WORK)/cts.done
 
-# detailed routing starts only from a global route whose overflow lies at the
-# tiles' pins alone (scripts/check_grt_overflow.tcl)
+# detailed routing starts only from a global route without overflow: the
+# global router stops with an error on overflow, and its congestion report
+# must not exist
 $(DECODER_HASH)/route.sha: $(DECODER_WORK)/cts.done decoder-force
 	$(call decoder_section,route,sources|corners|global route|detailed route)
 	$(call decoder_hash,route,$(DECODER_ROUTE_INPUTS))
@@ -103,8 +105,7 @@ $(DECODER_WORK)/route.done: $(DECODER_HASH)/route.sha
 	$(DECODER_ORFS) clean_route
 	rm -f $(DECODER_WORK)/reports/asap7/decoder/base/congestion.rpt
 	$(DECODER_ORFS) do-5_1_grt
-	GRT_DB=$(DECODER_RESULTS)/5_1_grt.odb GRT_REPORT=$(DECODER_WORK)/reports/asap7/decoder/base/congestion.rpt \
-	  openroad -exit -no_init -no_splash scripts/check_grt_overflow.tcl
+	test ! -s $(DECODER_WORK)/reports/asap7/decoder/base/congestion.rpt
 	$(DECODER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

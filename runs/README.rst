@@ -127,3 +127,27 @@ area. A dash marks a figure that the stage does not give.
      - -
      - -
      -
+   * - third placement, pair collection a cycle ahead (``third_placement``)
+     - detailed placement
+     - -15.4
+     - -15.4
+     - +27.6 / +12.3
+     - -
+     - -
+     - 6,960 (54,675 cells, with the tree)
+   * - the same, clock tree (``third_placement``)
+     - clock tree
+     - +0.8
+     - 0
+     - +38.4 / +13.8
+     - -
+     - -
+     -
+   * - global route probe on a trial placement (``global_route_probe``)
+     - global route, overflow allowed
+     - -
+     - -
+     - -
+     - 280 (M4, all at tile pins)
+     - -
+     -

@@ -97,11 +97,6 @@ export DECODER_LEGALIZE_ARGS := $(DETAIL_PLACEMENT_ARGS)
 # over a tile lies beyond the legalizer's default reach; timing is repaired
 # once, after the clock tree
 export SKIP_INCREMENTAL_REPAIR = 1
-# the tiles' notch pins end 0.25 um inside the outline, in a route cell that
-# the tile's obstruction leaves without capacity, so each such net keeps one
-# unit of overflow that no iteration removes; the router is allowed to finish,
-# and scripts/check_grt_overflow.tcl fails on any other overflow
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # final and GDS
 # the fakeram has no layout, so its cell stays empty in the GDS

@@ -35,16 +35,26 @@ edge_pins [concat [lrange $readout 0 [expr {$half - 1}]] rst_n clk [lrange $read
 # east: pair stream at the spine
 edge_pins [concat pr_valid pr_ready [bus pr_data 31]] east $spine_y 0.192
 
-# south, west half: AHB-Lite
+# south, west half: AHB-Lite at channel 1
 set ahb [concat hclk hresetn hsel hwrite hready [bus htrans 1] [bus hsize 2] [bus haddr 11] [bus hwdata 31] hreadyout hresp [bus hrdata 31]]
-edge_pins $ahb south [expr {0.25 * $::die_width}] 1.2
+edge_pins $ahb south [expr {0.25 * $::die_width}] 0.192
 
-# south, middle: JTAG
-edge_pins {tck trst_n tms tdi tdo} south [expr {0.5 * $::die_width}] 1.2
-
-# south, east half: scan, each chain's input beside its output
-set scan {scan_en test_mode}
-for {set chain 0} {$chain < 40} {incr chain} {
+# south: every group at the mouth of the channel or die end that its nets
+# take to the spine, since nothing is routed over a tile. Tile chains of
+# columns 0 and 3 at the die's ends, of column 1 beside the JTAG pins and of
+# column 2 beside the top's own chains and the test controls
+proc tile_chains {column} {
+  set names {}
+  for {set chain [expr {8 * $column}]} {$chain < 8 * $column + 8} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $names
+}
+edge_pins [tile_chains 0] south 4.0 0.192
+edge_pins [concat [tile_chains 1] tck trst_n tms tdi tdo] south [expr {0.5 * $::die_width}] 0.192
+set scan [concat [tile_chains 2] scan_en test_mode]
+for {set chain 32} {$chain < 40} {incr chain} {
   lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-edge_pins $scan south [expr {0.75 * $::die_width}] 1.2
+edge_pins $scan south [expr {0.75 * $::die_width}] 0.192
+edge_pins [tile_chains 3] south [expr {$::die_width - 4.0}] 0.192

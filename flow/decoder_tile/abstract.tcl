@@ -28,7 +28,19 @@ if {$view eq "lef"} {
   set in [open $out/decoder_tile.full.lef]
   set lef [open $out/decoder_tile.lef w]
   set in_obstruction 0
+  set layer ""
   while {[gets $in line] >= 0} {
+    # the notch edge's M4 pins reach 0.5 um into the outline, which can put
+    # their centre in a route cell wholly under the obstruction, where the
+    # top's global router finds no capacity; only their outer 48 nm, still
+    # covered by the obstruction behind it, is written as the pin
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {!$in_obstruction && $layer eq "M4" &&
+        [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2] &&
+        abs($x2 - $notch_x) < 0.0005} {
+      puts $lef "${indent}RECT  [format %.3f [expr {$x2 - 0.048}]] $y1 $x2 $y2 ;"
+      continue
+    }
     if {[string trim $line] eq "OBS"} {
       set in_obstruction 1
     } elseif {$in_obstruction && [string trim $line] eq "END"} {
