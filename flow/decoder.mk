@@ -4,7 +4,7 @@ DECODER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DECODER_TECH_LEF = $(DECODER_WORK)/platform/asap7_tech_overlap.lef
 DECODER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/decoder/config.mk \
   WORK_HOME=$(DECODER_WORK) NUM_CORES=$(DECODER_CORES) TECH_LEF=$(DECODER_TECH_LEF) \
-  DONT_USE_CELLS='$(DECODER_DONT_USE)'
+  DONT_USE_CELLS='$(DECODER_DONT_USE)' FILL_CELLS=
 DECODER_RESULTS = $(DECODER_WORK)/results/asap7/decoder/base
 DECODER_HASH = $(DECODER_WORK)/hash
 
@@ -41,7 +41,7 @@ DECODER_CTS_INPUTS = $(DECODER_RESULTS)/3_place.odb $(call decoder_settings,cts)
   flow/decoder/post_cts.tcl flow/decoder/notch_cells.tcl flow/decoder/floorplan_util.tcl flow/decoder/flow.sdc \
   flow/decoder/scan_restitch.tcl \
   constraints/decoder/func.sdc
-DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route)
+DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route) flow/decoder/route_fill.tcl
 DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) \
   $(wildcard build/decoder_tile/results/6_final.gds)
 

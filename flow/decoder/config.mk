@@ -97,6 +97,15 @@ export DECODER_LEGALIZE_ARGS := $(DETAIL_PLACEMENT_ARGS)
 # over a tile lies beyond the legalizer's default reach; timing is repaired
 # once, after the clock tree
 export SKIP_INCREMENTAL_REPAIR = 1
+# the kit has no antenna rules, and the repair's placement check fails on the
+# tiles' notch cells
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# detailed route and fill
+# the fill step gets no cells (FILL_CELLS is empty on the flow's command line)
+export DECODER_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export POST_DETAIL_ROUTE_TCL = flow/decoder/route_fill.tcl
 
 # final and GDS
 # the fakeram has no layout, so its cell stays empty in the GDS
