@@ -1197,3 +1197,11 @@ The figures are defined under Figures. ``weight_latency_cycles`` is printed
 by the latency run alone, because the sign-off takes the largest value over
 all runs and the other runs have contention. Round time and weight-path
 latency are read from the snapshot registers over AHB-Lite.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d511d61, the last commit that changed rtl/. Its
+line and branch coverage is checked in CI at both levels, and every layout
+of both levels since has been built from it. A later change to rtl/ needs a
+reason from a report, a review or a failing test, and is recorded with it.
