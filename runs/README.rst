@@ -151,3 +151,19 @@ area. A dash marks a figure that the stage does not give.
      - 280 (M4, all at tile pins)
      - -
      -
+   * - fourth placement, pins at the channel mouths (``fourth_placement``)
+     - detailed placement
+     - +95.6
+     - 0
+     - +17.0 / +11.7
+     - 141 (probe, five iterations; four nets)
+     - -
+     - 6,768 (53,716 cells)
+   * - the same, clock tree and global route (``fourth_placement``)
+     - global route, then stopped in the placement check (DPL-0033)
+     - +98.7
+     - 0
+     - +34.3 / +12.4
+     - 0
+     - -
+     -
