@@ -18,27 +18,37 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off. The tile `decoder_tile` signs off: a full
-`signoff run signoff/decoder_tile.toml` ends in SIGNOFF PASS (26 checks
-passed, the rest not applicable), with its figures recorded in
-runs/signoff.csv. The top `decoder` has been placed and its clock tree
-built, but not routed: its global routing stops on DRT-0073 (no access
-point for the tiles' `wl_data` pins at the notch edge; the floorplan now
-puts the tiles on the top's tracks, not yet rebuilt), so its GDS and its
-full sign-off run are missing, and every check that needs them stands in
-signoff/pending. Its sources pass sign-off's lock, design, bench, coverage
-and mutants checks, and its early run passes.
+Not signed off. The tile `decoder_tile` signs off: rebuilt from a clean
+build directory at commit 24ce04a, its full
+`signoff run signoff/decoder_tile.toml` ends in SIGNOFF PASS (27 checks
+passed, the rest not applicable), with the same figures as in
+runs/signoff.csv.
 
-The top's placed worst setup slack at SS is -176 ps, in pair collection
-(runs/decoder/second_placement.rst), and -12 ps after the clock tree and its
-repair, on three `scan_in` endpoints. The RTL now chooses the collector's
-next tile a cycle ahead to remove the pair-collection path; the top has not
-been placed again with it.
+The top `decoder` is placed, has its clock tree and routes globally without
+overflow, but is not detail-routed: the router's first pass left 35,064
+markers, and the stage was stopped (runs/decoder/detailed_route.rst). So
+the top has no GDS and no full sign-off run, and every check that needs
+them stands in signoff/pending. Its sources pass sign-off's lock, design,
+bench, coverage and mutants checks, and its early run passes.
+
+The top's placed worst setup slack at SS is +95.6 ps, and +98.7 ps after
+the clock tree and its repair, with hold at +12.4 ps at FF
+(runs/decoder/fourth_placement.rst). Three changes got it there this
+session: pair collection chooses its next tile a cycle ahead (placed at
+-15.4 ps), the south pin groups sit at the channel mouths and die ends with
+each tile column's scan chains beside the nearest group, since nothing
+routes over a tile, and the tile's abstract gives its notch pins as their
+outer 48 nm, so that the global router finds capacity at them
+(runs/decoder/global_route_probe.rst).
+
+The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
+lines and branches runs in CI at both levels.
 
 `WINDOW_DEPTH` is 3, the depth whose tile comes nearest the planned 26,000
 cells. The node came out at 555 cells against 230 in the plan, so the tile
-is 46,037 cells and its L is 170 um wide, and the top's own logic is 41,811
-cells against 16,000. Both stay under sign-off's ceilings.
+is 46,037 cells and its L is 170 um wide, and the top's own logic is about
+45,460 cells against 16,000. Both stay under sign-off's ceilings (the top's
+at 48,000).
 
 Known weaknesses, beside the open items in signoff/pending:
 
@@ -53,31 +63,39 @@ Known weaknesses, beside the open items in signoff/pending:
   boundary glitches, and flush busy clearing early in one ring.
 - Not tested: the pair collector's fairness and a snapshot meeting a counter
   update in the same cycle.
+- The top's clock tree needs about 9,800 hold buffers, most on shift paths
+  between clock-gated and free registers (runs/decoder/clock_tree.rst).
+- The global router gives no capacity over a tile on any layer, M7
+  included, so every signal between the south edge and the spine uses a
+  channel or a die end. Why M7 is closed there was not found.
 - The top's IR run, the IR maps of the eight tile placements, flat timing,
-  the scan shift of the top's chains and the four-state check on its final
-  netlist wait for the routed top.
+  the scan shift of the top's chains, and the four-state and MBIST
+  simulations of its final netlist wait for the routed top. The MBIST
+  simulation passes on the placed top's netlist with the tile's final
+  netlist (good SRAMs, and a stuck cell found in SRAM 5).
 
-The tile's figures come from its sign-off run at commit 4b7fa70 (its RTL
-has not changed since), the top's placement from the RTL of commit
-af34235, and the bench, coverage and mutant figures from commit d511d61.
+The tile's figures come from its sign-off run at commit 24ce04a (tile RTL
+and flow unchanged since 4b7fa70), the top's placement and clock tree from
+commit a549600, and the bench, coverage and mutant figures from commit
+d511d61.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top -176 ps placed, -12 ps after the clock tree | tile sign-off; runs/decoder/second_placement.rst, clock_tree.rst |
-| hold at FF | 0 ps | tile +17.0 ps | tile sign-off |
+| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top +95.6 ps placed, +98.7 ps after the clock tree | tile sign-off; runs/decoder/fourth_placement.rst |
+| hold at FF | 0 ps | tile +17.0 ps; top +12.4 ps after the clock tree (estimated wires) | tile sign-off; runs/decoder/fourth_placement.rst |
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
-| SLVT share | at most 28% of cells | tile 0.0% (final netlist); top 20.6% (after the clock tree) | `scripts/vt_share.py` |
+| SLVT share | at most 28% of cells | tile 0.0% (final netlist); top 20.6% (after the clock tree, third placement) | `scripts/vt_share.py` |
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
 | static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.29% (4.67 mW); top not run | tile sign-off |
 | tile cells | about 26,000 | 46,037 | first synthesis |
-| top's own cells | about 16,000 | 41,811 | first synthesis |
-| mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` (tile at b285d37, top at d511d61) |
+| top's own cells | about 16,000 | about 45,460 | synthesis of this session |
+| mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` (tile at 24ce04a, top at d511d61) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
 | sign-off | SIGNOFF PASS at both levels | tile PASS; top not run | build/signoff/NAME/report.json |
 
@@ -95,7 +113,8 @@ and runs `signoff run --early` on both levels.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the tile and then the top, and runs the project's own
 checks (four-state reset check, SLVT share, scan shift through every chain,
-flat timing across the hierarchy). It takes several hours. Other targets:
+flat timing across the hierarchy, the IR maps of the tile placements and the
+MBIST simulation of the netlist). It takes several hours. Other targets:
 
 | target | result |
 |---|---|
