@@ -25,3 +25,58 @@ at 49,000 cells, takes about a third of the time.
 The probe below reran the first pass alone on the same database
 (``flow/decoder/drt_probe.tcl``, 14 threads) to write its markers, which
 ``scripts/drc_regions.py`` counts by rule, layer and floorplan region.
+
+.. code-block:: text
+
+   33997 markers
+   by region:
+     spine                      28774
+     notch                       3495
+     channel or die end          1314
+     south or north strip         290
+     tile edge                    118
+     over tile                      6
+   by rule and layer:
+     Lef58EolKeepOut                  M2      6201
+     Recheck                          M2      3694
+     Metal Spacing                    M3      2927
+     Short                            M2      2809
+     Recheck                          M3      2605
+     Lef58EolKeepOut                  M4      2183
+     Short                            M4      1535
+
+Diagnosis
+---------
+
+Most markers are end-of-line, spacing and short markers on M2 to M4 in the
+spine, where the global route had used under a quarter of any layer. Along
+the spine they gather where the placement is densest (markers per 40 um of
+spine):
+
+=================  ========
+spine x (um)       markers
+=================  ========
+0 to 120           235
+120 to 360         22,903
+360 to 480         1,430
+480 to 560         3,355
+560 to 731         852
+=================  ========
+
+Between 120 and 360 um lie the fabric's calibration and spatial registers,
+the core's shadow copy of them and the weight unit, about 3,300 flops with
+the read multiplexer and the shadow's load logic, packed by the placer at
+its target density of 0.60. Beyond 560 um the spine is nearly empty. The
+global router's 0.25 adjustment on M2 to M7 counts tracks that the low
+layers' pin access and end-of-line rules cannot use in such a cluster, so
+it saw no congestion there.
+
+Next
+----
+
+The spine has room for the cells at well under half its area (about
+8,000 um2 of cells, hold buffers included, in about 22,700 um2 of spine),
+so the next run lowers the placement density until the register cluster
+spreads along the spine, and judges it by this probe's first-pass markers
+before a full detailed route. The notch strips (3,495 markers) are judged
+in the same probe.
