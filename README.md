@@ -26,7 +26,10 @@ runs/signoff.csv.
 
 The top `decoder` is placed, has its clock tree and routes globally without
 overflow, but is not detail-routed: the router's first pass left 35,064
-markers, and the stage was stopped (runs/decoder/detailed_route.rst). So
+markers, and the stage was stopped (runs/decoder/detailed_route.rst). Two
+thirds of them lie on M2 to M4 in one stretch of the spine, where the
+placer packed the weight and shadow registers at its density target of
+0.60 while the east end of the spine stayed nearly empty. So
 the top has no GDS and no full sign-off run, and every check that needs
 them stands in signoff/pending. Its sources pass sign-off's lock, design,
 bench, coverage and mutants checks, and its early run passes.
