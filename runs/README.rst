@@ -167,3 +167,19 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - -
      -
+   * - detailed route, first pass (``detailed_route``)
+     - detailed route, stopped after the first pass
+     - -
+     - -
+     - -
+     - 0
+     - 35,064 router markers
+     -
+   * - density probe, 0.35 (``density_probe``)
+     - detailed route, first pass only
+     - +21.1 (tree)
+     - 0
+     - - / +11.3
+     - 0
+     - 28,441 router markers
+     -
