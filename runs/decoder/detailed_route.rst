@@ -76,7 +76,6 @@ Next
 
 The spine has room for the cells at well under half its area (about
 8,000 um2 of cells, hold buffers included, in about 22,700 um2 of spine),
-so the next run lowers the placement density until the register cluster
-spreads along the spine, and judges it by this probe's first-pass markers
-before a full detailed route. The notch strips (3,495 markers) are judged
-in the same probe.
+so a lower placement density was tried next and judged by this probe's
+first-pass markers before a full detailed route (density probe record).
+The notch strips (3,495 markers) are judged in the same probe.

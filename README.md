@@ -29,7 +29,10 @@ overflow, but is not detail-routed: the router's first pass left 35,064
 markers, and the stage was stopped (runs/decoder/detailed_route.rst). Two
 thirds of them lie on M2 to M4 in one stretch of the spine, where the
 placer packed the weight and shadow registers at its density target of
-0.60 while the east end of the spine stayed nearly empty. So
+0.60 while the east end of the spine stayed nearly empty. A probe at a
+density of 0.35 cut the first pass to 28,441 markers, not enough, and the
+markers also gather at the spine's dense M5 strap pairs
+(runs/decoder/density_probe.rst). So
 the top has no GDS and no full sign-off run, and every check that needs
 them stands in signoff/pending. Its sources pass sign-off's lock, design,
 bench, coverage and mutants checks, and its early run passes.
