@@ -62,7 +62,11 @@ export BUMP_PITCH = 50.0
 export BUMP_PAD = 16.0
 
 # placement
-export PLACE_DENSITY = 0.60
+# at 0.60 the placer packed the weight, shadow and fabric registers between
+# x = 120 and 360 um, where the detailed router's first pass left two thirds of
+# its markers; 0.35 spread them into the channels and cost 120 ps before the
+# tree (density probe record)
+export PLACE_DENSITY = 0.50
 # the placer's congestion estimate spreads each net over its bounding box, and
 # over a tile only M7 is free, vertical, so every net across a tile counts as
 # overflow that no inflation removes; congestion is judged by global routing
@@ -86,7 +90,12 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/decoder/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# 10 ps: with ideal clocks the placed scan hops (flop output to the next scan
+# input) have 15 to 25 ps of hold slack at FF, so a 20 ps margin put a hold
+# buffer on nearly every hop (7,515 hold buffers, 6,602 on scan inputs, 5,000
+# of them in the densest stretch of the spine); routed wires only add delay to
+# a hop, and the chains are ordered by clock leaf after the tree
+export HOLD_SLACK_MARGIN = 10
 # the stage drops the placement variables, and its legalization after repair
 # needs the same reach
 export DECODER_LEGALIZE_ARGS := $(DETAIL_PLACEMENT_ARGS)
@@ -101,6 +110,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # tiles' notch cells
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/decoder/global_route_pre.tcl
 
 # detailed route and fill
 # the fill step gets no cells (FILL_CELLS is empty on the flow's command line)

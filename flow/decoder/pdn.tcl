@@ -43,8 +43,11 @@ set m7_offset [expr {fmod($first_x - 0.25 * $m7_pitch - 0.5 * $m7_width - $core_
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.504
+# the spine's M5 and M6 straps have the tile's pitch: at 2.16 and 4.32 um each
+# row rail met an M5 strap through a via stack every 2.16 um, and the detailed
+# router's first pass left its markers over-represented beside those stacks
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.504
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {0.5 * $m7_pitch - $m7_width}] -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m9_offset
