@@ -29,7 +29,7 @@ DECODER_SYNTH_INPUTS = $(call decoder_settings,synth) flow/decoder/flow.sdc cons
   $(wildcard designs/decoder.json $(SYNTH_NETLIST_FILES) build/decoder_tile/abstract/decoder_tile_*.lib \
   build/decoder_tile/abstract/decoder_tile.lef)
 DECODER_FLOORPLAN_INPUTS = $(DECODER_RESULTS)/1_2_yosys.v $(DECODER_RESULTS)/1_synth.sdc $(call decoder_settings,floorplan) \
-  $(wildcard flow/decoder/floorplan*.tcl) flow/decoder/notch_rows.tcl flow/decoder/pins.tcl \
+  $(wildcard flow/decoder/floorplan*.tcl) flow/decoder/notch_rows.tcl flow/decoder/keepout.tcl flow/decoder/keepout_grid.tcl flow/decoder/pins.tcl \
   flow/decoder/pdn.tcl flow/decoder/bumps.tcl flow/decoder/scan_swap.tcl flow/decoder/scan_util.tcl $(DECODER_TECH_LEF) \
   $(wildcard build/decoder_tile/abstract/decoder_tile.lef)
 DECODER_PLACE_INPUTS = $(DECODER_RESULTS)/2_floorplan.odb $(call decoder_settings,place) flow/decoder/global_place_pre.tcl \

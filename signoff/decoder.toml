@@ -123,54 +123,54 @@ top_supply_layer = "M9"
 # flow/decoder/bumps.tcl into the floorplan's reports (bump_sources.toml)
 [power]
 sources.VDD = [
-  ["M9", 21.254, 15.040], ["M9", 16.254, 15.040], ["M9", 11.254, 15.040], ["M9", 121.254, 15.040],
-  ["M9", 116.254, 15.040], ["M9", 111.254, 15.040], ["M9", 221.254, 15.040], ["M9", 216.254, 15.040],
-  ["M9", 211.254, 15.040], ["M9", 321.254, 15.040], ["M9", 316.254, 15.040], ["M9", 311.254, 15.040],
-  ["M9", 421.254, 15.040], ["M9", 416.254, 15.040], ["M9", 411.254, 15.040], ["M9", 521.254, 15.040],
-  ["M9", 516.254, 15.040], ["M9", 511.254, 15.040], ["M9", 621.254, 15.040], ["M9", 616.254, 15.040],
-  ["M9", 611.254, 15.040], ["M9", 721.254, 15.040], ["M9", 716.254, 15.040], ["M9", 711.254, 15.040],
-  ["M9", 71.254, 65.040], ["M9", 66.254, 65.040], ["M9", 61.254, 65.040], ["M9", 171.254, 65.040],
-  ["M9", 166.254, 65.040], ["M9", 161.254, 65.040], ["M9", 271.254, 65.040], ["M9", 266.254, 65.040],
-  ["M9", 261.254, 65.040], ["M9", 371.254, 65.040], ["M9", 366.254, 65.040], ["M9", 361.254, 65.040],
-  ["M9", 471.254, 65.040], ["M9", 466.254, 65.040], ["M9", 461.254, 65.040], ["M9", 571.254, 65.040],
-  ["M9", 566.254, 65.040], ["M9", 561.254, 65.040], ["M9", 671.254, 65.040], ["M9", 666.254, 65.040],
-  ["M9", 661.254, 65.040], ["M9", 21.254, 115.040], ["M9", 16.254, 115.040], ["M9", 11.254, 115.040],
-  ["M9", 121.254, 115.040], ["M9", 116.254, 115.040], ["M9", 111.254, 115.040], ["M9", 221.254, 115.040],
-  ["M9", 216.254, 115.040], ["M9", 211.254, 115.040], ["M9", 321.254, 115.040], ["M9", 316.254, 115.040],
-  ["M9", 311.254, 115.040], ["M9", 421.254, 115.040], ["M9", 416.254, 115.040], ["M9", 411.254, 115.040],
-  ["M9", 521.254, 115.040], ["M9", 516.254, 115.040], ["M9", 511.254, 115.040], ["M9", 621.254, 115.040],
-  ["M9", 616.254, 115.040], ["M9", 611.254, 115.040], ["M9", 721.254, 115.040], ["M9", 716.254, 115.040],
-  ["M9", 711.254, 115.040], ["M9", 71.254, 165.040], ["M9", 66.254, 165.040], ["M9", 61.254, 165.040],
-  ["M9", 171.254, 165.040], ["M9", 166.254, 165.040], ["M9", 161.254, 165.040], ["M9", 271.254, 165.040],
-  ["M9", 266.254, 165.040], ["M9", 261.254, 165.040], ["M9", 371.254, 165.040], ["M9", 366.254, 165.040],
-  ["M9", 361.254, 165.040], ["M9", 471.254, 165.040], ["M9", 466.254, 165.040], ["M9", 461.254, 165.040],
-  ["M9", 571.254, 165.040], ["M9", 566.254, 165.040], ["M9", 561.254, 165.040], ["M9", 671.254, 165.040],
-  ["M9", 666.254, 165.040], ["M9", 661.254, 165.040],
+  ["M9", 21.254, 20.040], ["M9", 16.254, 20.040], ["M9", 11.254, 20.040], ["M9", 121.254, 20.040],
+  ["M9", 116.254, 20.040], ["M9", 111.254, 20.040], ["M9", 221.254, 20.040], ["M9", 216.254, 20.040],
+  ["M9", 211.254, 20.040], ["M9", 321.254, 20.040], ["M9", 316.254, 20.040], ["M9", 311.254, 20.040],
+  ["M9", 421.254, 20.040], ["M9", 416.254, 20.040], ["M9", 411.254, 20.040], ["M9", 521.254, 20.040],
+  ["M9", 516.254, 20.040], ["M9", 511.254, 20.040], ["M9", 621.254, 20.040], ["M9", 616.254, 20.040],
+  ["M9", 611.254, 20.040], ["M9", 721.254, 20.040], ["M9", 716.254, 20.040], ["M9", 711.254, 20.040],
+  ["M9", 71.254, 70.040], ["M9", 66.254, 70.040], ["M9", 61.254, 70.040], ["M9", 171.254, 70.040],
+  ["M9", 166.254, 70.040], ["M9", 161.254, 70.040], ["M9", 271.254, 70.040], ["M9", 266.254, 70.040],
+  ["M9", 261.254, 70.040], ["M9", 371.254, 70.040], ["M9", 366.254, 70.040], ["M9", 361.254, 70.040],
+  ["M9", 471.254, 70.040], ["M9", 466.254, 70.040], ["M9", 461.254, 70.040], ["M9", 571.254, 70.040],
+  ["M9", 566.254, 70.040], ["M9", 561.254, 70.040], ["M9", 671.254, 70.040], ["M9", 666.254, 70.040],
+  ["M9", 661.254, 70.040], ["M9", 21.254, 120.040], ["M9", 16.254, 120.040], ["M9", 11.254, 120.040],
+  ["M9", 121.254, 120.040], ["M9", 116.254, 120.040], ["M9", 111.254, 120.040], ["M9", 221.254, 120.040],
+  ["M9", 216.254, 120.040], ["M9", 211.254, 120.040], ["M9", 321.254, 120.040], ["M9", 316.254, 120.040],
+  ["M9", 311.254, 120.040], ["M9", 421.254, 120.040], ["M9", 416.254, 120.040], ["M9", 411.254, 120.040],
+  ["M9", 521.254, 120.040], ["M9", 516.254, 120.040], ["M9", 511.254, 120.040], ["M9", 621.254, 120.040],
+  ["M9", 616.254, 120.040], ["M9", 611.254, 120.040], ["M9", 721.254, 120.040], ["M9", 716.254, 120.040],
+  ["M9", 711.254, 120.040], ["M9", 71.254, 170.040], ["M9", 66.254, 170.040], ["M9", 61.254, 170.040],
+  ["M9", 171.254, 170.040], ["M9", 166.254, 170.040], ["M9", 161.254, 170.040], ["M9", 271.254, 170.040],
+  ["M9", 266.254, 170.040], ["M9", 261.254, 170.040], ["M9", 371.254, 170.040], ["M9", 366.254, 170.040],
+  ["M9", 361.254, 170.040], ["M9", 471.254, 170.040], ["M9", 466.254, 170.040], ["M9", 461.254, 170.040],
+  ["M9", 571.254, 170.040], ["M9", 566.254, 170.040], ["M9", 561.254, 170.040], ["M9", 671.254, 170.040],
+  ["M9", 666.254, 170.040], ["M9", 661.254, 170.040],
 ]
 sources.VSS = [
-  ["M9", 68.754, 15.040], ["M9", 63.754, 15.040], ["M9", 58.754, 15.040], ["M9", 168.754, 15.040],
-  ["M9", 163.754, 15.040], ["M9", 158.754, 15.040], ["M9", 268.754, 15.040], ["M9", 263.754, 15.040],
-  ["M9", 258.754, 15.040], ["M9", 368.754, 15.040], ["M9", 363.754, 15.040], ["M9", 358.754, 15.040],
-  ["M9", 468.754, 15.040], ["M9", 463.754, 15.040], ["M9", 458.754, 15.040], ["M9", 568.754, 15.040],
-  ["M9", 563.754, 15.040], ["M9", 558.754, 15.040], ["M9", 668.754, 15.040], ["M9", 663.754, 15.040],
-  ["M9", 658.754, 15.040], ["M9", 18.754, 65.040], ["M9", 13.754, 65.040], ["M9", 8.754, 65.040],
-  ["M9", 118.754, 65.040], ["M9", 113.754, 65.040], ["M9", 108.754, 65.040], ["M9", 218.754, 65.040],
-  ["M9", 213.754, 65.040], ["M9", 208.754, 65.040], ["M9", 318.754, 65.040], ["M9", 313.754, 65.040],
-  ["M9", 308.754, 65.040], ["M9", 418.754, 65.040], ["M9", 413.754, 65.040], ["M9", 408.754, 65.040],
-  ["M9", 518.754, 65.040], ["M9", 513.754, 65.040], ["M9", 508.754, 65.040], ["M9", 618.754, 65.040],
-  ["M9", 613.754, 65.040], ["M9", 608.754, 65.040], ["M9", 718.754, 65.040], ["M9", 713.754, 65.040],
-  ["M9", 708.754, 65.040], ["M9", 68.754, 115.040], ["M9", 63.754, 115.040], ["M9", 58.754, 115.040],
-  ["M9", 168.754, 115.040], ["M9", 163.754, 115.040], ["M9", 158.754, 115.040], ["M9", 268.754, 115.040],
-  ["M9", 263.754, 115.040], ["M9", 258.754, 115.040], ["M9", 368.754, 115.040], ["M9", 363.754, 115.040],
-  ["M9", 358.754, 115.040], ["M9", 468.754, 115.040], ["M9", 463.754, 115.040], ["M9", 458.754, 115.040],
-  ["M9", 568.754, 115.040], ["M9", 563.754, 115.040], ["M9", 558.754, 115.040], ["M9", 668.754, 115.040],
-  ["M9", 663.754, 115.040], ["M9", 658.754, 115.040], ["M9", 18.754, 165.040], ["M9", 13.754, 165.040],
-  ["M9", 8.754, 165.040], ["M9", 118.754, 165.040], ["M9", 113.754, 165.040], ["M9", 108.754, 165.040],
-  ["M9", 218.754, 165.040], ["M9", 213.754, 165.040], ["M9", 208.754, 165.040], ["M9", 318.754, 165.040],
-  ["M9", 313.754, 165.040], ["M9", 308.754, 165.040], ["M9", 418.754, 165.040], ["M9", 413.754, 165.040],
-  ["M9", 408.754, 165.040], ["M9", 518.754, 165.040], ["M9", 513.754, 165.040], ["M9", 508.754, 165.040],
-  ["M9", 618.754, 165.040], ["M9", 613.754, 165.040], ["M9", 608.754, 165.040], ["M9", 718.754, 165.040],
-  ["M9", 713.754, 165.040], ["M9", 708.754, 165.040],
+  ["M9", 68.754, 20.040], ["M9", 63.754, 20.040], ["M9", 58.754, 20.040], ["M9", 168.754, 20.040],
+  ["M9", 163.754, 20.040], ["M9", 158.754, 20.040], ["M9", 268.754, 20.040], ["M9", 263.754, 20.040],
+  ["M9", 258.754, 20.040], ["M9", 368.754, 20.040], ["M9", 363.754, 20.040], ["M9", 358.754, 20.040],
+  ["M9", 468.754, 20.040], ["M9", 463.754, 20.040], ["M9", 458.754, 20.040], ["M9", 568.754, 20.040],
+  ["M9", 563.754, 20.040], ["M9", 558.754, 20.040], ["M9", 668.754, 20.040], ["M9", 663.754, 20.040],
+  ["M9", 658.754, 20.040], ["M9", 18.754, 70.040], ["M9", 13.754, 70.040], ["M9", 8.754, 70.040],
+  ["M9", 118.754, 70.040], ["M9", 113.754, 70.040], ["M9", 108.754, 70.040], ["M9", 218.754, 70.040],
+  ["M9", 213.754, 70.040], ["M9", 208.754, 70.040], ["M9", 318.754, 70.040], ["M9", 313.754, 70.040],
+  ["M9", 308.754, 70.040], ["M9", 418.754, 70.040], ["M9", 413.754, 70.040], ["M9", 408.754, 70.040],
+  ["M9", 518.754, 70.040], ["M9", 513.754, 70.040], ["M9", 508.754, 70.040], ["M9", 618.754, 70.040],
+  ["M9", 613.754, 70.040], ["M9", 608.754, 70.040], ["M9", 718.754, 70.040], ["M9", 713.754, 70.040],
+  ["M9", 708.754, 70.040], ["M9", 68.754, 120.040], ["M9", 63.754, 120.040], ["M9", 58.754, 120.040],
+  ["M9", 168.754, 120.040], ["M9", 163.754, 120.040], ["M9", 158.754, 120.040], ["M9", 268.754, 120.040],
+  ["M9", 263.754, 120.040], ["M9", 258.754, 120.040], ["M9", 368.754, 120.040], ["M9", 363.754, 120.040],
+  ["M9", 358.754, 120.040], ["M9", 468.754, 120.040], ["M9", 463.754, 120.040], ["M9", 458.754, 120.040],
+  ["M9", 568.754, 120.040], ["M9", 563.754, 120.040], ["M9", 558.754, 120.040], ["M9", 668.754, 120.040],
+  ["M9", 663.754, 120.040], ["M9", 658.754, 120.040], ["M9", 18.754, 170.040], ["M9", 13.754, 170.040],
+  ["M9", 8.754, 170.040], ["M9", 118.754, 170.040], ["M9", 113.754, 170.040], ["M9", 108.754, 170.040],
+  ["M9", 218.754, 170.040], ["M9", 213.754, 170.040], ["M9", 208.754, 170.040], ["M9", 318.754, 170.040],
+  ["M9", 313.754, 170.040], ["M9", 308.754, 170.040], ["M9", 418.754, 170.040], ["M9", 413.754, 170.040],
+  ["M9", 408.754, 170.040], ["M9", 518.754, 170.040], ["M9", 513.754, 170.040], ["M9", 508.754, 170.040],
+  ["M9", 618.754, 170.040], ["M9", 613.754, 170.040], ["M9", 608.754, 170.040], ["M9", 718.754, 170.040],
+  ["M9", 713.754, 170.040], ["M9", 708.754, 170.040],
 ]
 
 # code that no input reaches

@@ -49,3 +49,5 @@ foreach name {VDD VSS} {
   puts $file "sources.$name = \[[join [dict get $sources $name] {, }]\]"
 }
 close $file
+
+source flow/decoder/keepout_grid.tcl

@@ -38,9 +38,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # floorplan
 # spine height and channel width follow the congestion map of the first
-# converged placement
+# converged placement; at a spine of 30 um the fabric register file left
+# 14,000 to 25,000 units of horizontal overflow after global routing at
+# densities of 0.50 and 0.40, and at 40 um three units after five iterations
 export TILE_CHANNEL = 11.88
-export SPINE_HEIGHT = 30.0
+export SPINE_HEIGHT = 40.0
 export EDGE_X = 8.0
 export EDGE_Y = 7.0
 export SRAM_HALO = 2.0
@@ -65,11 +67,16 @@ export BUMP_PAD = 16.0
 # at 0.60 the placer packed the weight, shadow and fabric registers between
 # x = 120 and 360 um, where the detailed router's first pass left two thirds of
 # its markers; 0.35 spread them into the channels and cost 120 ps before the
-# tree (density probe record)
-export PLACE_DENSITY = 0.50
+# tree (density probe record); at 0.50 the fabric register file left 14,000
+# units of horizontal overflow in the spine after global routing
+export PLACE_DENSITY = 0.40
 # the placer's congestion estimate spreads each net over its bounding box, and
-# over a tile only M7 is free, vertical, so every net across a tile counts as
-# overflow that no inflation removes; congestion is judged by global routing
+# over a tile no layer is free, so every net across a tile counts as overflow
+# that no inflation removes. Routability-driven placement with the global
+# router's own map (-routability_use_grt) spread the fabric registers into the
+# channels and strips, and its timing-driven pass stopped with a
+# floating-point exception in the legalizer; the channels, strips and die ends
+# carry no rows instead (flow/decoder/keepout.tcl)
 export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -77,9 +84,15 @@ export PRE_GLOBAL_PLACE_TCL = flow/decoder/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = flow/decoder/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = flow/decoder/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = flow/decoder/detail_place_post.tcl
-# repair drops buffers of long nets over the tiles, where no row lies, up to
-# half a tile (35 um) from the nearest row; the limits are in microns
-export DETAIL_PLACEMENT_ARGS = -max_displacement {90 40}
+# repair drops buffers of long nets over the tiles, where no row lies, and the
+# port buffers start at the die edge; with the channels and strips blocked the
+# nearest free row can lie a tile's height (68 um) and a strip away; the
+# limits are in microns
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 90}
+# with no rows in the channels and strips, the detailed placement optimizer
+# (improve_placement) left 489 cells off the site grid and 303 overlaps in
+# the notch rows, and check_placement then stopped on an index out of range
+export ENABLE_DPO = 0
 
 # clock tree
 # the tree balances the tiles' insertion delay from their Liberty

@@ -34,3 +34,5 @@ foreach region [$block getRegions] {
     puts "[$region getName]: $count rows of $sites sites"
   }
 }
+
+source flow/decoder/keepout.tcl
