@@ -183,3 +183,19 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 28,441 router markers
      -
+   * - spine grid at the tile's pitch, density 0.50, hold margin 10 ps (``spine_height``, V2)
+     - global route, stopped at iteration 25
+     - +80.0 (tree)
+     - 0
+     - - / +3.5
+     - 14,252 (horizontal, spine)
+     - -
+     -
+   * - spine 40 um, no rows in channels and strips, density 0.40 (``spine_height``, K40)
+     - global route
+     - +46.0 (tree)
+     - 0
+     - +20.2 / +6.7
+     - 0
+     - -
+     - 46,147 cells

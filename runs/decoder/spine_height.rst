@@ -1,0 +1,95 @@
+Top spine height and keep-out
+=============================
+
+The detailed route record and the density probe put the first pass's markers
+in the spine, where the fabric register file, the shadow registers and the
+weight unit sit. This record follows the runs that went from there to a
+global route that the detailed router could take. Slack comes from
+``scripts/stage_timing.tcl`` on the clock tree database (propagated clocks,
+placement parasitics, ``TIMING_PROPAGATED=1``); overflow from the global
+route stage, summarized by ``scripts/congestion_map.py``.
+
+Runs
+----
+
+=====  ============================================  ===========  ===========  ==========  =================================
+run    change                                        setup SS     hold FF      hold bufs   global route
+=====  ============================================  ===========  ===========  ==========  =================================
+V2     spine M5/M6 straps at 5.4/10.8 um, density    +80.0 ps     +3.5 ps      1,633       horizontal overflow 14,252 after
+       0.50, hold margin 10 ps, router reserve on                                          25 of 30 iterations; stopped
+       M2 to M4 (commit 6bdfe5a)
+V1     as V2 with the old hold margin of 20 ps       -            -            8,257       stopped at iteration 25
+R      V2 with routability-driven placement on the   -            -            -           placement stopped: floating-point
+       global router's map                                                                 exception in the legalizer
+R2     R without the timing-driven pass              -21.4 ps     +11.0 ps     772         overflow 16,565 H and 26,191 V
+                                                                                           after 5 iterations; stopped
+D38    V2 at density 0.38                            -            -            -           overflow 6,768 H and 54,509 V
+                                                                                           after 10 iterations; stopped
+K30    no rows in channels, strips and die ends,     -23.1 ps     -            -           overflow 25,414 H after 5
+       density 0.40, spine 30 um                     (placed)                              iterations; stopped
+K40    K30 with a spine of 40 um (commit 6e1dc75)    +46.0 ps     +6.7 ps      3,249       no overflow, 1.9 minutes
+=====  ============================================  ===========  ===========  ==========  =================================
+
+Findings
+--------
+
+- Hold buffers. With ideal clocks, the placed scan hops (flop output to the
+  next flop's scan input) have 15 to 25 ps of hold slack at FF, so the 20 ps
+  margin of the earlier runs put a buffer on nearly every hop: 7,515 hold
+  buffers, 6,602 of them driving a scan input, 5,000 between x = 120 and
+  360 um. A margin of 10 ps left 1,633 (V2). Each is a net that the global
+  router does not count, since its pins share a routing cell.
+- Global-route reserve. With the platform's flat adjustment of 0.25, the
+  global router saw under a quarter of each layer used in the spine and the
+  detailed router then failed there. With 0.50 on M2, 0.40 on M3, 0.30 on
+  M4 and 0.20 above (``flow/decoder/global_route_pre.tcl``), the same
+  placement shows its real congestion: horizontal overflow over x = 184 to
+  256 um, all in the spine, on nets of the fabric register file (its write
+  decode and read multiplexer), the weight unit and the shadow registers.
+  Map of V2 (overflow summed in 8 um bins, 25th iteration):
+
+  .. code-block:: text
+
+     1857 congested routing cells, overflow horizontal 14252, vertical 236
+        104 |                       ######o           o
+         96 |                       o#####o.
+         88 |                        o####o.
+         80 |                        oo#####
+         72 |                       ##o#####.         #
+         64 |                       ######o o
+     nets within 4 bins of the worst bin (x 224, y 72): 2645
+          770 u_ahb_regs/_N_
+          299 u_weight_unit/_N_
+          211 u_ahb_regs/netN
+          204 u_cfg_shadow/_N_
+
+- Channels and strips. At lower densities (D38, and the earlier 0.35
+  probe) the placer spread cells into the channels and the north and south
+  strips. The global router gives no capacity over a tile, so their nets
+  reach the spine through the channels, which then overflowed vertically.
+  Routability-driven placement on the router's own map (R, R2) did the same.
+  ``flow/decoder/keepout.tcl`` now removes the rows there (with their taps):
+  a placement blockage would have served, but the placer counts blockages in
+  the fixed area of every region and so gave the notch regions a negative
+  free area (GPL-0302, then a diverged placement, GPL-0304). The legalizer
+  indexes rows by height, so ``flow/decoder/keepout_grid.tcl`` keeps one row
+  a site wide at the west edge for each height that lost all its rows,
+  after the power grid is built. The clock tree stage's own legalization
+  now gets the placement stage's reach, since tree buffers dropped over a
+  tile can lie more than 27 um from a row.
+- Spine height. Confined to a spine of 30 um (K30), the spine's horizontal
+  capacity could not carry the register file's nets: 25,414 units of
+  overflow. The architecture sets the spine's height by the congestion map;
+  at 40 um (K40) the same netlist routed globally without overflow in under
+  two minutes. The die grows from 731.61 x 180.08 to 731.61 x 190.08 um, and
+  the bump sources move with it (``signoff/decoder.toml``).
+
+.. image:: spine40_placement.png
+
+The placement of K40: every cell outside the notches lies in the spine.
+
+Not done
+--------
+
+The timing of K30 after the tree was not measured, and V1, R2, D38 and K30
+were stopped in global routing once their congestion maps showed the trend.
