@@ -809,19 +809,19 @@ The die follows from the tile's outline, of width ``W``.
      - Value
      - Derivation
    * - channel between columns
-     - 10.0 um
-     - plain, for the south-edge signals on M3 and M5
+     - 11.88 um
+     - plain, for the south-edge signals on M3, M5 and M7; no rows
    * - margins
      - 8.0 um west and east, 7.0 um north and south
-     - port buffers and pin access
+     - pin access; no rows beside the tile rows
    * - spine
-     - 20.0 um high
+     - 40.0 um high (39.96 after snapping)
      - see below
    * - die width
-     - ``4 W + 46`` um, 502.84 um at the plan
+     - ``4 W + 51.64`` um, 731.61 um with the tile's W of 169.992 um
      - four tiles, three channels and two margins
    * - die height
-     - 170.08 um
+     - 190.08 um
      - two tiles, the spine and two margins
 
 .. list-table:: Placement, lower left corner before snapping
@@ -833,20 +833,20 @@ The die follows from the tile's outline, of width ``W``.
      - y (um)
    * - tile ``2p``
      - R0
-     - ``8 + p (W + 10)``
-     - 95.04
+     - ``8 + p (W + 11.88)``
+     - 114.48
    * - tile ``2p + 1``
      - MX
-     - ``8 + p (W + 10)``
-     - 7.00
+     - ``8 + p (W + 11.88)``
+     - 6.48
    * - SRAM of tile ``2p``
      - R0
-     - its tile's x ``+ W - 18.72``
-     - 97.04
+     - its tile's x ``+ W - 18.74``
+     - 116.48
    * - SRAM of tile ``2p + 1``
      - MX
-     - its tile's x ``+ W - 18.72``
-     - 31.04
+     - its tile's x ``+ W - 18.74``
+     - 30.52
 
 The floorplan script snaps every origin to the row and site grid, finds
 each instance by query and checks that every SRAM and its halo lie inside
@@ -858,6 +858,15 @@ height is set by the register cluster at its west end (the fabric's and the
 core's copies of the weights, about 3,200 flops with their muxes), which at
 58% takes about 125 um of a 20 um spine, and by the buses that run along
 it. The congestion map of the first placed top confirms the height.
+
+The congestion maps set it at 40 um. With the global router's reserve on
+M2 to M4, a spine of 30 um left 14,000 to 25,000 units of horizontal
+overflow over the fabric register file (its write decode and read
+multiplexer) at placement densities of 0.50 and 0.40, and a spine of 40 um
+none. The channels, the die ends beside the tile rows and the north and
+south margins carry no rows, so every cell outside the notches lies in the
+spine: the global router gives no capacity over a tile, and a cell in a
+channel or margin reaches the spine only through a channel.
 
 From west to east, the spine holds the readout interface and the weight
 unit beside the readout pins, the shadow and fabric registers with the
@@ -970,7 +979,9 @@ are therefore 70.7 um apart on the diagonal.
    * - M6, M5
      - horizontal, vertical
      - the top's straps outside the tiles
-     - every 4.32 um (M6) and 2.16 um (M5)
+     - every 10.8 um (M6) and 5.4 um (M5), as in the tile; at 4.32 and
+       2.16 um the via stacks to every row's rails crowded the detailed
+       router
    * - M6, M5
      - horizontal, vertical
      - the tile's straps, and its pins on M6
