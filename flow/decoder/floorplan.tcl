@@ -112,6 +112,30 @@ foreach tile $tiles {
   set sram_y [expr {($y0 + $y1 - [$sram_master getHeight]) / 2}]
   $sram setOrient [expr {$id % 2 == 0 ? "R0" : "MX"}]
   $sram setLocation $sram_x $sram_y
+  # the SRAM's pins are 24 nm squares on M4 at its west edge; with their
+  # centres off the M4 tracks the detailed router left shorts against the
+  # SRAM at dozens of them, so the SRAM moves by less than a track pitch until
+  # every signal pin's centre lies on a track
+  set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+  set first_pin ""
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set first_pin $iterm
+      break
+    }
+  }
+  set pin_box [$first_pin getBBox]
+  set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set shift [expr {($m4_origin - $pin_centre) % $m4_step}]
+  if {$shift > $m4_step / 2} {
+    set shift [expr {$shift - $m4_step}]
+  }
+  set sram_y [expr {$sram_y + $shift}]
+  $sram setLocation $sram_x $sram_y
+  if {[off_tracks $sram]} {
+    error "[$sram getName]: [off_tracks $sram] signal pins off the M4 tracks after a shift of $shift"
+  }
   $sram setPlacementStatus FIRM
 
   # collar cells in the strip between the tile and the SRAM halo, four rows

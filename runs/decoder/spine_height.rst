@@ -88,6 +88,28 @@ Findings
 
 The placement of K40: every cell outside the notches lies in the spine.
 
+Detailed route of K40
+---------------------
+
+The flow's detailed route of K40 (14 threads) is the first top route to
+converge in its early passes: markers after each pass
+
+.. code-block:: text
+
+   17,657   2,381   1,644   ...   135   108   105   95   90   90   88   86
+   (passes 1 to 3, then 5 to 12, about 45 minutes)
+
+and 58 after the 16th, all of them at the SRAMs' pins: M4 shorts and
+spacing markers between a read or write data net and the SRAM, at
+x = 159.246, 341.118, 522.990 and 704.862 um, the SRAMs' west edges. From
+the 17th pass on the count rose again (114, then 223 at the 25th), and the
+route was stopped; it wrote no database. The SRAM's pins are 24 nm squares
+on M4 at its west edge, and a check of the placement showed every one of the
+138 signal pins of every SRAM with its centre 16 or 32 nm off the M4 tracks
+(pitch 48 nm). ``flow/decoder/floorplan.tcl`` now moves each SRAM by less
+than a track pitch (to y = 116.496 and 30.504 um) until every pin centre is
+on a track, and checks it; the run from that floorplan is K40b.
+
 Not done
 --------
 
