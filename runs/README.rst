@@ -199,3 +199,19 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - -
      - 46,147 cells
+   * - K40 detailed route (``spine_height``)
+     - detailed route, stopped at the 25th pass
+     - -
+     - -
+     - -
+     - 0
+     - 58 to 223 router markers, all at the SRAM pins
+     -
+   * - K40b, SRAMs on the M4 tracks (``spine_height``)
+     - detailed route
+     - +42.4 (tree)
+     - 0
+     - +27.9 / +4.7 (tree)
+     - 0
+     - 0 router markers
+     -

@@ -110,6 +110,23 @@ on M4 at its west edge, and a check of the placement showed every one of the
 than a track pitch (to y = 116.496 and 30.504 um) until every pin centre is
 on a track, and checks it; the run from that floorplan is K40b.
 
+Detailed route of K40b
+----------------------
+
+K40b is K40 with the SRAMs on the M4 tracks; the rest of the flow is the
+same. After the tree it reads +42.4 ps at SS in func, +3.4 ps at SS in
+shift (the reset bypass from ``rst_n`` in the west to ``pr_valid`` in the
+east, a combinational path across the die) and +4.7 ps of hold at FF, with
+3,797 hold buffers. The global route has no overflow. The detailed route
+(14 threads) converged in seven passes and 64 minutes:
+
+.. code-block:: text
+
+   17,115   1,955   1,175   80   27   19   0
+
+with 639,885 um of wire and 578,941 vias; the flow then placed 747,134
+fillers. This is the top's first routed database.
+
 Not done
 --------
 
