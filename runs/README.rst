@@ -215,3 +215,11 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers
      -
+   * - K40b final stage (``spine_height``)
+     - final report, stopped at the power-grid connectivity check (PSM-0069)
+     - -
+     - -
+     - -
+     - 0
+     - 0 router markers
+     -

@@ -127,6 +127,41 @@ east, a combinational path across the die) and +4.7 ps of hold at FF, with
 with 639,885 um of wire and 578,941 vias; the flow then placed 747,134
 fillers. This is the top's first routed database.
 
+Final stage of K40b
+-------------------
+
+``make top-final`` stopped in the flow's final report, at its power-grid
+connectivity check (PSM-0069 on VDD). Its report
+(``reports/.../VDD.rpt``, 10,772 entries) puts the unconnected shapes here:
+
+=============================  =====================================
+place                          unconnected M1 rails, shapes and cells
+=============================  =====================================
+tile column 0 collar strips    148 M1 and 148 M2 rails, 4,702 cells
+tile column 3 collar strips    148 M1 and 148 M2 rails, 4,714 cells
+tile columns 1 and 2           13 rails each, at the strips' ends
+west edge, x < 2 um            128 M1 shapes, 137 cells
+=============================  =====================================
+
+Causes, read from the floorplan database:
+
+- The collar strip between a tile and its SRAM's halo is 3.19 um wide. At
+  the spine's new M5 pitch of 5.4 um a strap pair falls inside it in
+  columns 1 and 2 (at x = 336.12 and 519.72 um) but not in columns 0 and
+  3, where the nearest pair lies 0.7 and 0.5 um east of the strip, over
+  the SRAM's halo, which the notch rails do not reach. At 2.16 um every
+  strip held a pair.
+- The M5 straps over a notch end at its outermost M6 strap (y = 33.84 and
+  152.93 um), and the M6 straps moved to a 10.8 um pitch, so the last 7 to
+  16 collar rows at each strip's end lie beyond them.
+- The fill step put one-site fillers into the rows one site wide that keep
+  the legalizer's row grid (``flow/decoder/keepout_grid.tcl``); those rows
+  have no rails.
+
+The notch rails must reach a strap in every column over the whole strip,
+and the one-site rows must stay empty; both need a new floorplan and so a
+new run.
+
 Not done
 --------
 

@@ -9,7 +9,7 @@ in one of eight identical hardened tiles, and sends matched pairs on a
 and an MBIST controller with a collar per SRAM is run through a JTAG TAP.
 The grid is fed from a bump array at 50 um.
 
-![placed top](runs/decoder/floorplan.png)
+![placed top](runs/decoder/spine40_placement.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review table in
@@ -24,28 +24,28 @@ build directory at commit 24ce04a, its full
 passed, the rest not applicable), with the same figures as in
 runs/signoff.csv.
 
-The top `decoder` is placed, has its clock tree and routes globally without
-overflow, but is not detail-routed: the router's first pass left 35,064
-markers, and the stage was stopped (runs/decoder/detailed_route.rst). Two
-thirds of them lie on M2 to M4 in one stretch of the spine, where the
-placer packed the weight and shadow registers at its density target of
-0.60 while the east end of the spine stayed nearly empty. A probe at a
-density of 0.35 cut the first pass to 28,441 markers, not enough, and the
-markers also gather at the spine's dense M5 strap pairs
-(runs/decoder/density_probe.rst). So
-the top has no GDS and no full sign-off run, and every check that needs
-them stands in signoff/pending. Its sources pass sign-off's lock, design,
-bench, coverage and mutants checks, and its early run passes.
+The top `decoder` is detail-routed without a router marker for the first
+time (runs/decoder/spine_height.rst). Four changes got it there: the
+spine's M5 and M6 straps have the tile's pitch (5.4 and 10.8 um), the hold
+margin of the top's repair is 10 ps (7,515 hold buffers, most on scan hops,
+came down to 3,797), the global router reserves more of M2 to M4 so that it
+shows the spine's real congestion, and the spine is 40 um high with no
+rows in the channels, the strips beside the tile rows and the die ends, so
+that every cell outside the notches lies in the spine. The die is now
+731.61 x 190.08 um. The SRAMs also moved by less than a track pitch so that
+their pins lie on the M4 tracks: off the tracks, the router kept 58 to 223
+shorts at them. After the clock tree the top reads +42.4 ps of setup at SS
+in func, +3.4 ps in shift (a combinational reset bypass across the die) and
++4.7 ps of hold at FF, with estimated wires.
 
-The top's placed worst setup slack at SS is +95.6 ps, and +98.7 ps after
-the clock tree and its repair, with hold at +12.4 ps at FF
-(runs/decoder/fourth_placement.rst). Three changes got it there this
-session: pair collection chooses its next tile a cycle ahead (placed at
--15.4 ps), the south pin groups sit at the channel mouths and die ends with
-each tile column's scan chains beside the nearest group, since nothing
-routes over a tile, and the tile's abstract gives its notch pins as their
-outer 48 nm, so that the global router finds capacity at them
-(runs/decoder/global_route_probe.rst).
+The top still has no final database, GDS or sign-off run: its final stage
+stopped in the flow's power-grid connectivity check. With the spine's M5
+straps at 5.4 um, the 3.19 um collar strips in tile columns 0 and 3 hold no
+strap pair, and in every column the straps stop 7 to 16 rows short of the
+strips' ends, so about 9,400 collar cells and fillers have no supply; the
+fill step also put fillers into the one-site rows that keep the legalizer's
+row grid (runs/decoder/spine_height.rst). Both need a new floorplan and a
+new run. Every check that needs the final top stands in signoff/pending.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
@@ -53,7 +53,7 @@ lines and branches runs in CI at both levels.
 `WINDOW_DEPTH` is 3, the depth whose tile comes nearest the planned 26,000
 cells. The node came out at 555 cells against 230 in the plan, so the tile
 is 46,037 cells and its L is 170 um wide, and the top's own logic is about
-45,460 cells against 16,000. Both stay under sign-off's ceilings (the top's
+45,460 cells against 16,000 (46,147 after the clock tree's repair). Both stay under sign-off's ceilings (the top's
 at 48,000).
 
 Known weaknesses, beside the open items in signoff/pending:
@@ -69,8 +69,9 @@ Known weaknesses, beside the open items in signoff/pending:
   boundary glitches, and flush busy clearing early in one ring.
 - Not tested: the pair collector's fairness and a snapshot meeting a counter
   update in the same cycle.
-- The top's clock tree needs about 9,800 hold buffers, most on shift paths
-  between clock-gated and free registers (runs/decoder/clock_tree.rst).
+- The top's repair adds 3,797 hold buffers, most of them on scan hops
+  between registers on different clock-tree leaves
+  (runs/decoder/spine_height.rst).
 - The global router gives no capacity over a tile on any layer, M7
   included, so every signal between the south edge and the spine uses a
   channel or a die end. Why M7 is closed there was not found.
@@ -81,16 +82,16 @@ Known weaknesses, beside the open items in signoff/pending:
   netlist (good SRAMs, and a stuck cell found in SRAM 5).
 
 The tile's figures come from its sign-off run at commit 24ce04a (tile RTL
-and flow unchanged since 4b7fa70), the top's placement and clock tree from
-commit a549600, and the bench, coverage and mutant figures from commit
-d511d61.
+and flow unchanged since 4b7fa70), the top's placement, clock tree and
+detailed route from commit 2902ab7 (run K40b), and the bench, coverage and
+mutant figures from commit d511d61.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top +95.6 ps placed, +98.7 ps after the clock tree | tile sign-off; runs/decoder/fourth_placement.rst |
-| hold at FF | 0 ps | tile +17.0 ps; top +12.4 ps after the clock tree (estimated wires) | tile sign-off; runs/decoder/fourth_placement.rst |
+| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top +42.4 ps in func and +3.4 ps in shift after the clock tree | tile sign-off; runs/decoder/spine_height.rst |
+| hold at FF | 0 ps | tile +17.0 ps; top +4.7 ps after the clock tree (estimated wires) | tile sign-off; runs/decoder/spine_height.rst |
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
