@@ -68,26 +68,89 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -h
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # notch rails: the core grid lays none in rows inside a tile's bounding box, so
-# the collar rows get theirs here and a second pass joins them to the M5 straps
+# the collar rows get theirs here and a second pass joins them to the M5 straps.
+# The collar strip is 3.19 um wide and the M5 straps come every 5.4 um, so in
+# some tile columns no pair falls inside it: each M2 rail runs on east over
+# the SRAM's halo to 0.1 um short of the SRAM, where a pair lies in every
+# column. The M5 straps over a notch end at its outermost M6 strap, so a
+# collar row whose two rails meet no M5 strap of their own net is removed,
+# with its tap, before any cell is placed.
 pdngen
 set tech [[ord::get_db] getTech]
+set m5 [$tech findLayer M5]
+set straps [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $m5} continue
+      dict lappend straps $net [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+proc strap_crosses {straps net x0 x1 y} {
+  foreach box [dict get $straps $net] {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 >= $x0 && $bx1 <= $x1 && $by0 <= $y - 9 && $by1 >= $y + 9} {
+      return 1
+    }
+  }
+  return 0
+}
+source flow/decoder/floorplan_util.tcl
+set srams [insts_of_master fakeram_256x64]
 set rails {}
 foreach net {VDD VSS} {
   dict set rails $net [odb::dbSWire_create [$block findNet $net] ROUTED]
 }
+set kept 0
+set removed 0
 foreach row [$block getRows] {
   if {![string match notch_* [$row getName]]} continue
   set box [$row getBBox]
+  set rail_end ""
+  foreach sram $srams {
+    set sram_box [$sram getBBox]
+    if {[$sram_box xMin] >= [$box xMax] && [$sram_box yMin] <= [$box yMin] && [$sram_box yMax] >= [$box yMax]} {
+      set rail_end [expr {[$sram_box xMin] - 100}]
+    }
+  }
+  if {$rail_end eq ""} {
+    error "[$row getName]: no SRAM east of the collar row"
+  }
   if {[$row getOrient] eq "R0"} {
     set nets [list VSS [$box yMin] VDD [$box yMax]]
   } else {
     set nets [list VDD [$box yMin] VSS [$box yMax]]
   }
+  set reached 1
   foreach {net y} $nets {
-    foreach layer {M1 M2} {
-      odb::dbSBox_create [dict get $rails $net] [$tech findLayer $layer] [$box xMin] [expr {$y - 9}] [$box xMax] [expr {$y + 9}] FOLLOWPIN
+    if {![strap_crosses $straps $net [$box xMin] $rail_end $y]} {
+      set reached 0
     }
   }
+  if {!$reached} {
+    set row_name [$row getName]
+    foreach inst [$block getInsts] {
+      if {[string match notch_*_tap_* [$inst getName]]} {
+        set tap_box [$inst getBBox]
+        if {[$tap_box yMin] == [$box yMin] && [$tap_box xMin] >= [$box xMin] && [$tap_box xMax] <= [$box xMax]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
+    odb::dbRow_destroy $row
+    incr removed
+    continue
+  }
+  foreach {net y} $nets {
+    odb::dbSBox_create [dict get $rails $net] [$tech findLayer M1] [$box xMin] [expr {$y - 9}] [$box xMax] [expr {$y + 9}] FOLLOWPIN
+    odb::dbSBox_create [dict get $rails $net] [$tech findLayer M2] [$box xMin] [expr {$y - 9}] $rail_end [expr {$y + 9}] FOLLOWPIN
+  }
+  incr kept
+}
+puts "notch rails: $kept collar rows joined to M5 straps, $removed rows beyond the straps removed"
+if {$kept == 0} {
+  error "notch rails: no collar row reaches an M5 strap"
 }
 pdngen -reset
 define_pdn_grid -name notch -existing
