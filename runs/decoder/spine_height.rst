@@ -160,7 +160,14 @@ Causes, read from the floorplan database:
 
 The notch rails must reach a strap in every column over the whole strip,
 and the one-site rows must stay empty; both need a new floorplan and so a
-new run.
+new run. ``flow/decoder/pdn.tcl`` now runs each collar row's M2 rails east
+over the SRAM's halo to 0.1 um short of the SRAM, where a strap pair lies
+in every column, and removes a collar row (with its tap) whose rails meet
+no M5 strap of their own net: 1,151 rows kept, 25 removed.
+``flow/decoder/route_fill.tcl`` takes the fillers out of the one-site rows.
+``check_power_grid`` on the new floorplan (``2_floorplan.odb``) reports
+only the pins of cells not yet placed (115 entries a net, all at the core's
+lower left corner). The run from this floorplan is K40c.
 
 Not done
 --------

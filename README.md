@@ -44,8 +44,12 @@ straps at 5.4 um, the 3.19 um collar strips in tile columns 0 and 3 hold no
 strap pair, and in every column the straps stop 7 to 16 rows short of the
 strips' ends, so about 9,400 collar cells and fillers have no supply; the
 fill step also put fillers into the one-site rows that keep the legalizer's
-row grid (runs/decoder/spine_height.rst). Both need a new floorplan and a
-new run. Every check that needs the final top stands in signoff/pending.
+row grid (runs/decoder/spine_height.rst). The floorplan now runs the notch
+rails over the SRAM's halo to a strap pair in every column and removes the
+collar rows beyond the straps, the fill step leaves the one-site rows
+empty, and the power-grid check of the new floorplan finds only the pins of
+unplaced cells; the run from it had not finished when these figures were
+taken. Every check that needs the final top stands in signoff/pending.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
