@@ -169,6 +169,13 @@ no M5 strap of their own net: 1,151 rows kept, 25 removed.
 only the pins of cells not yet placed (115 entries a net, all at the core's
 lower left corner). The run from this floorplan is K40c.
 
+K40c after the clock tree and its repair (3,032 hold buffers): +92.3 ps of
+setup at SS in func, +4.4 ps in shift (the same reset bypass across the
+die), +2.5 ps of hold at FF, with estimated wires. Its global route needed
+all 30 extra iterations (9.6 minutes): the overflow fell from 25 units
+after 5 to between 4 and 11 units, single units over the fabric register
+file at the spine's north edge, and was 0 at the end.
+
 Not done
 --------
 
