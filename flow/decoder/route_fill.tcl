@@ -6,24 +6,23 @@ $tile_master setType COVER
 filler_placement $::env(DECODER_FILL_CELLS)
 # the rows one site wide that keep the legalizer's row grid have no rails
 # (flow/decoder/keepout_grid.tcl), so the fillers placed in them come out
+# (all of them start at the core's west edge, so a filler is compared with
+# them only when it starts there too)
 set block [ord::get_db_block]
-set grid_rows {}
+set grid_rows [dict create]
 foreach row [$block getRows] {
   if {[string match keepout_grid_* [$row getName]]} {
-    lappend grid_rows [$row getBBox]
+    set row_box [$row getBBox]
+    dict set grid_rows [$row_box xMin],[$row_box yMin] [$row_box xMax]
   }
 }
 set removed 0
 foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {![dict exists $grid_rows $x,$y]} continue
   if {![string match FILLER* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  foreach row_box $grid_rows {
-    if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] && [$box yMin] >= [$row_box yMin] && [$box yMax] <= [$row_box yMax]} {
-      odb::dbInst_destroy $inst
-      incr removed
-      break
-    }
-  }
+  odb::dbInst_destroy $inst
+  incr removed
 }
 puts "route_fill: $removed fillers removed from the one-site grid rows"
 check_placement
