@@ -223,3 +223,11 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers
      -
+   * - K40c, collar rails joined to the grid (``spine_height``)
+     - detailed route (fill step not finished)
+     - +92.3 (tree)
+     - 0
+     - +28.9 / +2.5 (tree)
+     - 0
+     - 0 router markers
+     -

@@ -176,6 +176,19 @@ all 30 extra iterations (9.6 minutes): the overflow fell from 25 units
 after 5 to between 4 and 11 units, single units over the fabric register
 file at the spine's north edge, and was 0 at the end.
 
+Its detailed route (14 threads) converged in seven passes and 74 minutes,
+with 653,614 um of wire and 579,646 vias:
+
+.. code-block:: text
+
+   17,184   2,191   1,367   66   2   2   0
+
+The fill step then placed 747,817 fillers, and its first version of the
+removal of fillers from the one-site rows compared each filler with each of
+those rows in Tcl, which takes many minutes at this count; it now finds
+them by their origin (commit 34a9a6b). When this record was written the
+stage was still in that loop, so K40c has no final database yet.
+
 Not done
 --------
 

@@ -48,8 +48,10 @@ row grid (runs/decoder/spine_height.rst). The floorplan now runs the notch
 rails over the SRAM's halo to a strap pair in every column and removes the
 collar rows beyond the straps, the fill step leaves the one-site rows
 empty, and the power-grid check of the new floorplan finds only the pins of
-unplaced cells; the run from it had not finished when these figures were
-taken. Every check that needs the final top stands in signoff/pending.
+unplaced cells. The run from it (K40c) is detail-routed without a router
+marker (74 minutes on 14 threads), with +92.3 ps of setup in func, +4.4 ps
+in shift and +2.5 ps of hold after the clock tree; its fill step had not
+finished when these figures were taken, so it has no final database yet. Every check that needs the final top stands in signoff/pending.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
@@ -87,15 +89,15 @@ Known weaknesses, beside the open items in signoff/pending:
 
 The tile's figures come from its sign-off run at commit 24ce04a (tile RTL
 and flow unchanged since 4b7fa70), the top's placement, clock tree and
-detailed route from commit 2902ab7 (run K40b), and the bench, coverage and
-mutant figures from commit d511d61.
+detailed route from commit c097060 (run K40c; K40b at 2902ab7), and the
+bench, coverage and mutant figures from commit d511d61.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top +42.4 ps in func and +3.4 ps in shift after the clock tree | tile sign-off; runs/decoder/spine_height.rst |
-| hold at FF | 0 ps | tile +17.0 ps; top +4.7 ps after the clock tree (estimated wires) | tile sign-off; runs/decoder/spine_height.rst |
+| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top +92.3 ps in func and +4.4 ps in shift after the clock tree (K40c) | tile sign-off; runs/decoder/spine_height.rst |
+| hold at FF | 0 ps | tile +17.0 ps; top +2.5 ps after the clock tree (estimated wires, K40c) | tile sign-off; runs/decoder/spine_height.rst |
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
