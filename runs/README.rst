@@ -224,7 +224,7 @@ area. A dash marks a figure that the stage does not give.
      - 0 router markers
      -
    * - K40c, collar rails joined to the grid (``spine_height``)
-     - detailed route (fill step not finished)
+     - detailed route; the database was then deleted by a repeated route stage
      - +92.3 (tree)
      - 0
      - +28.9 / +2.5 (tree)

@@ -186,8 +186,14 @@ with 653,614 um of wire and 579,646 vias:
 The fill step then placed 747,817 fillers, and its first version of the
 removal of fillers from the one-site rows compared each filler with each of
 those rows in Tcl, which takes many minutes at this count; it now finds
-them by their origin (commit 34a9a6b). When this record was written the
-stage was still in that loop, so K40c has no final database yet.
+them by their origin (commit 34a9a6b). The loop in fact ended within two
+minutes (254 fillers removed) and the stage wrote its routed database, but
+``make top-final``, started next, found the route stage's inputs changed
+(the fill script had just been edited) and ran the route stage again, which
+first deletes the stage's results: K40c's routed database is gone, and the
+repeated route was stopped in global routing. The figures above come from
+the route log. K40c has no final database; the next run repeats it from the
+clock tree database (``build/decoder_k40c/results/.../4_cts.odb``, kept).
 
 Not done
 --------

@@ -50,8 +50,10 @@ collar rows beyond the straps, the fill step leaves the one-site rows
 empty, and the power-grid check of the new floorplan finds only the pins of
 unplaced cells. The run from it (K40c) is detail-routed without a router
 marker (74 minutes on 14 threads), with +92.3 ps of setup in func, +4.4 ps
-in shift and +2.5 ps of hold after the clock tree; its fill step had not
-finished when these figures were taken, so it has no final database yet. Every check that needs the final top stands in signoff/pending.
+in shift and +2.5 ps of hold after the clock tree; its routed database was
+then deleted when the route stage ran again after its fill script changed,
+so it has no final database yet and the route must be repeated from the
+clock tree. Every check that needs the final top stands in signoff/pending.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
