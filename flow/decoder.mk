@@ -46,7 +46,7 @@ DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,rout
 DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) \
   $(wildcard build/decoder_tile/results/6_final.gds)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final decoder-force
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final decoder-force
 decoder-force:
 
 $(DECODER_TECH_LEF): $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -108,11 +108,46 @@ $(DECODER_WORK)/route.done: $(DECODER_HASH)/route.sha
 	$(DECODER_ORFS) do-5_1_grt
 	test ! -s $(DECODER_WORK)/reports/asap7/decoder/base/congestion.rpt
 	$(DECODER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(DECODER_RESULTS)/5_route.odb $(DECODER_RESULTS)/5_route_routed.odb
 	touch $@
 
 top-route: $(DECODER_WORK)/route.done
 
-$(DECODER_HASH)/final.sha: $(DECODER_WORK)/route.done decoder-force
+# timing ECO on the routed database (flow/decoder/eco_timing.tcl): hold and
+# setup repair with extracted wires, the new and resized cells legalized and
+# their nets routed again; it reads the route's own result, kept as
+# 5_route_routed.odb, and writes 5_route.odb; DECODER_ECO = 0 passes the
+# route's result through unchanged
+DECODER_ECO ?= 1
+DECODER_ECO_HOLD_MARGIN ?= 10
+DECODER_ECO_SETUP_MARGIN ?= 5
+DECODER_ECO_INPUTS = $(DECODER_RESULTS)/5_route_routed.odb $(DECODER_HASH)/eco.settings flow/decoder/eco_timing.tcl flow/decoder/fill_util.tcl \
+  flow/decoder/floorplan_util.tcl flow/decoder/notch_cells.tcl flow/decoder/flow.sdc \
+  $(wildcard build/decoder_tile/abstract/decoder_tile_*.lib)
+
+$(DECODER_HASH)/eco.sha: $(DECODER_WORK)/route.done decoder-force
+	@mkdir -p $(DECODER_HASH)
+	@echo "eco $(DECODER_ECO) hold $(DECODER_ECO_HOLD_MARGIN) setup $(DECODER_ECO_SETUP_MARGIN)" > $(DECODER_HASH)/eco.settings
+	$(call decoder_hash,eco,$(DECODER_ECO_INPUTS))
+
+$(DECODER_WORK)/eco.done: $(DECODER_HASH)/eco.sha
+	rm -f $(DECODER_RESULTS)/5_route.odb $(DECODER_RESULTS)/5_route_eco.odb*
+ifeq ($(DECODER_ECO),1)
+	ECO_IN=$(DECODER_RESULTS)/5_route_routed.odb ECO_OUT=$(DECODER_RESULTS)/5_route_eco.odb \
+	  ECO_THREADS=$(DECODER_CORES) ECO_HOLD_MARGIN=$(DECODER_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(DECODER_ECO_SETUP_MARGIN) \
+	  FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -no_splash -threads $(DECODER_CORES) flow/decoder/eco_timing.tcl \
+	  > $(DECODER_WORK)/logs/asap7/decoder/base/5_4_eco.log 2>&1 || { tail -20 $(DECODER_WORK)/logs/asap7/decoder/base/5_4_eco.log; exit 1; }
+	grep '^eco_timing' $(DECODER_WORK)/logs/asap7/decoder/base/5_4_eco.log
+	cp $(DECODER_RESULTS)/5_route_eco.odb $(DECODER_RESULTS)/5_route.odb
+else
+	cp $(DECODER_RESULTS)/5_route_routed.odb $(DECODER_RESULTS)/5_route.odb
+endif
+	touch $@
+
+top-eco: $(DECODER_WORK)/eco.done
+
+$(DECODER_HASH)/final.sha: $(DECODER_WORK)/eco.done decoder-force
 	$(call decoder_section,final,sources|corners|final)
 	$(call decoder_hash,final,$(DECODER_FINAL_INPUTS))
 

@@ -39,8 +39,8 @@ if {$markers > 0 && [llength $nets] == 0} {
 
 set_thread_count $::env(ECO_THREADS)
 source $platform/setRC.tcl
+# without the flow's global-route reserve, as in eco_timing.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-source flow/decoder/global_route_pre.tcl
 
 global_route -start_incremental
 foreach net $nets {
@@ -49,7 +49,7 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(ECO_OUT).drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set left [regexp -all {violation type:} [read [set file [open $::env(ECO_OUT).drc.rpt]]]]
 close $file

@@ -46,11 +46,18 @@ eco_extract
 eco_report before
 
 # every placed cell keeps its place; fill comes out and goes back at the end
+# (with the masters that the fill step used)
 set fill {}
+set fill_masters {}
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {
     lappend fill $inst
+    lappend fill_masters [[$inst getMaster] getName]
   }
+}
+set fill_masters [lsort -unique $fill_masters]
+if {[llength $fill] == 0} {
+  error "eco_timing: the database has no fill"
 }
 foreach inst $fill {
   odb::dbInst_destroy $inst
@@ -63,8 +70,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the global router's reserve of the flow (global_route_pre.tcl) is left out:
+# against the detailed wires already in place it reports congestion on its
+# own, and the detailed router, not the global one, settles the new nets
 set_routing_layers -signal M2-M7 -clock M4-M7
-source flow/decoder/global_route_pre.tcl
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap -skip_last_gasp -verbose
@@ -108,7 +117,7 @@ foreach net $nets {
   }
 }
 puts "eco_timing: [llength $nets] nets routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(ECO_OUT).drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 foreach inst [$block getInsts] {
@@ -116,10 +125,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 1]
   }
 }
-$tile_master setType COVER
-filler_placement {*}[split $::env(DECODER_FILL_CELLS)]
-check_placement
-$tile_master setType BLOCK
+source flow/decoder/fill_util.tcl
+decoder_fill $fill_masters
 global_connect
 
 eco_extract
@@ -129,3 +136,6 @@ set left [regexp -all {violation type:} [read $file]]
 close $file
 puts "eco_timing: $left router markers after the ECO"
 write_db $::env(ECO_OUT)
+if {$left > 0} {
+  error "eco_timing: $left router markers left; see $::env(ECO_OUT).drc.rpt"
+}
