@@ -41,7 +41,7 @@ DECODER_CTS_INPUTS = $(DECODER_RESULTS)/3_place.odb $(call decoder_settings,cts)
   flow/decoder/post_cts.tcl flow/decoder/notch_cells.tcl flow/decoder/floorplan_util.tcl flow/decoder/flow.sdc \
   flow/decoder/scan_restitch.tcl \
   constraints/decoder/func.sdc
-DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route) flow/decoder/route_fill.tcl \
+DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route) flow/decoder/route_fill.tcl flow/decoder/fill_util.tcl \
   flow/decoder/global_route_pre.tcl
 DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) \
   $(wildcard build/decoder_tile/results/6_final.gds)
