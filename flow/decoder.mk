@@ -43,7 +43,7 @@ DECODER_CTS_INPUTS = $(DECODER_RESULTS)/3_place.odb $(call decoder_settings,cts)
   constraints/decoder/func.sdc
 DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route) flow/decoder/route_fill.tcl flow/decoder/fill_util.tcl \
   flow/decoder/global_route_pre.tcl
-DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) \
+DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) flow/decoder/final_report_pre.tcl \
   $(wildcard build/decoder_tile/results/6_final.gds)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final decoder-force
@@ -121,7 +121,7 @@ top-route: $(DECODER_WORK)/route.done
 DECODER_ECO ?= 1
 DECODER_ECO_HOLD_MARGIN ?= 10
 DECODER_ECO_SETUP_MARGIN ?= 5
-DECODER_ECO_INPUTS = $(DECODER_RESULTS)/5_route_routed.odb $(DECODER_HASH)/eco.settings flow/decoder/eco_timing.tcl flow/decoder/fill_util.tcl \
+DECODER_ECO_INPUTS = $(DECODER_RESULTS)/5_route_routed.odb $(DECODER_HASH)/eco.settings flow/decoder/eco_timing.tcl flow/decoder/fill_util.tcl flow/decoder/global_route_pre.tcl \
   flow/decoder/floorplan_util.tcl flow/decoder/notch_cells.tcl flow/decoder/flow.sdc \
   $(wildcard build/decoder_tile/abstract/decoder_tile_*.lib)
 

@@ -3,13 +3,15 @@ design = "designs/decoder.json"
 patience = 4
 
 # CI judges the top early against views of the placed tile
+# (top_results names the flow's result folder of the top)
 [vars]
 tile_views = "build/decoder_tile/abstract"
+top_results = "build/decoder/results/asap7/decoder/base"
 
 [files]
-synth = "build/decoder/results/asap7/decoder/base/1_2_yosys.v"
-odb = "build/decoder/results/asap7/decoder/base/6_final.odb"
-gds = "build/decoder/results/asap7/decoder/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -134,3 +134,5 @@ export POST_DETAIL_ROUTE_TCL = flow/decoder/route_fill.tcl
 # the fakeram has no layout, so its cell stays empty in the GDS
 export ADDITIONAL_GDS = build/decoder_tile/results/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram_256x64
+# the final report's drop analysis needs a resistance on M8 and M9
+export PRE_FINAL_REPORT_TCL = flow/decoder/final_report_pre.tcl

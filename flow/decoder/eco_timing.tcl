@@ -1,6 +1,6 @@
 # Timing ECO on the routed top: hold and setup repair with extracted
-# parasitics, then legalization of the new and resized cells only, and an
-# incremental route of the nets that they touch.
+# parasitics, legalization of the new and resized cells only, then a route of
+# the patched netlist as a whole, as in the flow's route stage.
 #   ECO_IN       routed database (5_route.odb, with fill)
 #   ECO_OUT      database to write
 #   ECO_THREADS  threads for the router
@@ -70,12 +70,42 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the global router's reserve of the flow (global_route_pre.tcl) is left out:
-# against the detailed wires already in place it reports congestion on its
-# own, and the detailed router, not the global one, settles the new nets
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+# what the repair left, for the log
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1
+
+# repair_timing -hold leaves endpoints that it cannot mend from their driver
+# (RSZ-0064): on K40c, scan hops from the shadow registers' gated clock to the
+# snapshot registers' one, which the tree clocks about 70 ps later at FF.
+# Those under the margin get a buffer on their own pin, one a round, until
+# they meet it or the rounds run out; a port is left as it is and reported.
+proc eco_hold_leftovers {cell margin rounds} {
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} break
+    foreach path_end $ends {
+      set pin [get_property $path_end endpoint]
+      set slack [get_property $path_end slack]
+      set name [get_full_name $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        puts "eco_hold_leftovers: round $round, port $name at $slack ps left as it is"
+        continue
+      }
+      set box [$iterm getBBox]
+      set loc [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      puts "eco_hold_leftovers: round $round, $name at $slack ps"
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $loc \
+        -buffer_name eco_hold_$round -net_name eco_hold_net_$round
+      incr added
+    }
+  }
+  return $added
+}
+puts "eco_timing: [eco_hold_leftovers BUFx2_ASAP7_75t_R $::env(ECO_HOLD_MARGIN) 4] buffers on endpoints that the repair left"
+report_worst_slack -min -digits 2
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap -skip_last_gasp -verbose
 
 # new cells are placed, resized ones keep their origin
@@ -99,26 +129,25 @@ $tile_master setType COVER
 detailed_placement -max_displacement {100 90}
 $tile_master setType BLOCK
 
-# the nets of every new or resized cell are routed again
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
-    }
-  }
-}
-set nets [lsort -unique $nets]
-foreach net $nets {
+# every signal wire is removed and the whole netlist routed again: on a
+# routed database the detailed router routes every net along its guides
+# anyway and meets the wires in place as obstacles (an ECO that kept them had
+# 725,930 markers 30% into the first pass)
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr removed
   }
 }
-puts "eco_timing: [llength $nets] nets routed again"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(ECO_OUT).drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+puts "eco_timing: wires of $removed signal nets removed"
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/decoder/global_route_pre.tcl
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
 
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
