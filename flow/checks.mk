@@ -18,9 +18,9 @@ IR_MAPS_DATABASE ?= $(DECODER_RESULTS)/6_final.odb
 IR_MAPS_TILE_LEF ?= build/decoder_tile/abstract/decoder_tile.lef
 IR_MAPS_OUT ?= runs/decoder/ir
 
-.PHONY: checks xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist
+.PHONY: checks xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist floorplan-check
 
-checks: xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist
+checks: xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist floorplan-check
 
 # four-state simulation out of reset, on the RTL and on the netlists unless
 # XCHECK_NETLISTS is empty
@@ -67,3 +67,18 @@ ir-maps:
 mbist-netlist:
 	scripts/mbist_netlist/run.sh -top $(CHECKS_TOP_NETLIST) -tile $(CHECKS_TILE_NETLIST) \
 	  -fault $(MBIST_NETLIST_FAULT) -timeout $(MBIST_NETLIST_TIMEOUT) -out $(MBIST_NETLIST_OUT)
+
+# the top's floorplan rules on the final database (tiles, notches, ports,
+# layers), then once on a copy with a cell moved onto a tile's L, where the
+# check must fail
+FLOORPLAN_CHECK_OUT ?= build/floorplan_check
+floorplan-check:
+	@mkdir -p $(FLOORPLAN_CHECK_OUT)
+	ODB=$(IR_MAPS_DATABASE) openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan_top.tcl \
+	  > $(FLOORPLAN_CHECK_OUT)/final.log 2>&1; status=$$?; tail -3 $(FLOORPLAN_CHECK_OUT)/final.log; test $$status -eq 0
+	ODB=$(IR_MAPS_DATABASE) ODB_OUT=$(FLOORPLAN_CHECK_OUT)/bad.odb openroad -exit -no_init -no_splash -threads 1 \
+	  scripts/check_floorplan_top_bad.tcl > $(FLOORPLAN_CHECK_OUT)/bad_write.log 2>&1 || { tail -3 $(FLOORPLAN_CHECK_OUT)/bad_write.log; exit 1; }
+	ODB=$(FLOORPLAN_CHECK_OUT)/bad.odb openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan_top.tcl \
+	  > $(FLOORPLAN_CHECK_OUT)/bad.log 2>&1; status=$$?; grep 'over the L' $(FLOORPLAN_CHECK_OUT)/bad.log | head -2; \
+	  if [ $$status -eq 0 ]; then echo "floorplan-check: the check passed a cell moved onto a tile's L"; exit 1; fi
+	rm -f $(FLOORPLAN_CHECK_OUT)/bad.odb

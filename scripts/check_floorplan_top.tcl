@@ -31,6 +31,44 @@ proc setting {name} {
   return $value
 }
 
+# the collar that drives an SRAM's inputs, found through the buffers that
+# timing repair puts between them (collar_path of floorplan_util.tcl reads
+# the drivers as they are after placement)
+proc collar_through_buffers {sram} {
+  set count {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 12} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        dict incr count [join [lrange [split [$inst getName] /] 0 end-1] /]
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  set best ""
+  set most 0
+  dict for {path n} $count {
+    if {$n > $most} {
+      set best $path
+      set most $n
+    }
+  }
+  if {![string match -nocase *collar* $best]} {
+    error "[$sram getName]: its inputs come from '$best', not from a collar"
+  }
+  return $best
+}
+
 proc microns {value} {
   return [format %.2f [ord::dbu_to_microns $value]]
 }
@@ -93,7 +131,7 @@ proc run_checks {} {
       set tile_west [expr {$x0 == [$box xMin] ? 0 : 1}]
       check {$pins_west == $tile_west} "$name: [$sram getName] ([$sram getOrient]) turns its pin edge away from the tile"
       set outside 0
-      set path [collar_path $sram]
+      set path [collar_through_buffers $sram]
       foreach inst [$block getInsts] {
         if {[string first "$path/" [$inst getName]] != 0} continue
         # repair buffers take the collar's name but join no region
@@ -106,6 +144,41 @@ proc run_checks {} {
       check {$outside == 0} "$name: $outside cells of $path lie outside the notch's collar strip"
     }
   }
+
+  # nothing but the tile itself lies over a tile's L: every other instance
+  # that meets a tile's bounding box lies inside that tile's notch (the
+  # placement legality check of the sign-off command compares bounding boxes)
+  set tile_boxes {}
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    lappend tile_boxes [list $tile [$box xMin] [$box yMin] [$box xMax] [$box yMax] [placed_notch $tile]]
+  }
+  set in_notch 0
+  set over_l 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "decoder_tile" || ![$inst isPlaced]} continue
+    set cell [$inst getBBox]
+    set cx0 [$cell xMin]
+    set cy0 [$cell yMin]
+    set cx1 [$cell xMax]
+    set cy1 [$cell yMax]
+    foreach entry $tile_boxes {
+      lassign $entry tile tx0 ty0 tx1 ty1 notch
+      if {$cx1 <= $tx0 || $cx0 >= $tx1 || $cy1 <= $ty0 || $cy0 >= $ty1} continue
+      lassign $notch nx0 ny0 nx1 ny1
+      if {$cx0 >= $nx0 && $cx1 <= $nx1 && $cy0 >= $ny0 && $cy1 <= $ny1} {
+        incr in_notch
+      } else {
+        incr over_l
+        if {$over_l <= 10} {
+          puts "FAIL: [$inst getName] ([[$inst getMaster] getName]) at ([microns $cx0], [microns $cy0]) lies over the L of [$tile getName]"
+        }
+      }
+    }
+  }
+  check {$over_l == 0} "$over_l instances lie over a tile's L"
+  check {$in_notch > 0} "no instance found in any notch"
+  puts "notches: $in_notch instances inside the tiles' notches, $over_l over an L"
 
   # ports by edge
   set width [$die xMax]
@@ -144,15 +217,35 @@ proc run_checks {} {
   check {[setting MAX_ROUTING_LAYER] eq "M7"} "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], not M7"
   set tech [[ord::get_db] getTech]
   set m7_level [[$tech findLayer M7] getRoutingLevel]
+  set decoder [odb::dbWireDecoder]
+  set wired 0
   foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     if {!$supply} {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-          set layer [$shape getTechLayer]
-          check {[$layer getRoutingLevel] <= $m7_level} "signal net [$net getName] has a wire on [$layer getName]"
+        # the decoder's opcodes: 0 to 3 start a path on a layer, 6 is a via
+        # of the block and 7 one of the kit, 12 ends the wire
+        $decoder begin $wire
+        set highest 0
+        set top ""
+        for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
+          if {$op <= 3} {
+            set layer [$decoder getLayer]
+          } elseif {$op == 6} {
+            set layer [[$decoder getVia] getTopLayer]
+          } elseif {$op == 7} {
+            set layer [[$decoder getTechVia] getTopLayer]
+          } else {
+            continue
+          }
+          if {[$layer getRoutingLevel] > $highest} {
+            set highest [$layer getRoutingLevel]
+            set top [$layer getName]
+          }
         }
+        check {$highest <= $m7_level} "signal net [$net getName] has a wire on $top"
+        incr wired
       }
       foreach bterm [$net getBTerms] {
         foreach pin [$bterm getBPins] {
@@ -163,6 +256,7 @@ proc run_checks {} {
       }
     }
   }
+  puts "layers: $wired routed signal nets read"
   foreach layer {M8 M9} {
     set nets {}
     foreach net [$block getNets] {

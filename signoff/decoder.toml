@@ -58,6 +58,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and are stitched into chains 32 to 39 after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite transfer type: the slave accepts a transfer on NONSEQ and SEQ, which htrans[1] alone tells from IDLE and BUSY; it has no burst handling that would read htrans[0]"
+
 # crossings
 # synchronizers are named by their first stages; each from is the register of
 # the other domain that feeds one

@@ -50,7 +50,7 @@ foreach net $nets {
   }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(ECO_OUT).drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
 set left [regexp -all {violation type:} [read [set file [open $::env(ECO_OUT).drc.rpt]]]]
 close $file
 puts "eco_route: $left markers after the ECO"
