@@ -157,6 +157,10 @@ foreach inst [$block getInsts] {
 source flow/decoder/fill_util.tcl
 decoder_fill $fill_masters
 global_connect
+# written before the extraction, which drops the router's patches (the
+# first run wrote after it, and sign-off's routing check then found 32,993
+# minimum-area misses on M2)
+write_db $::env(ECO_OUT)
 
 eco_extract
 eco_report after
@@ -164,7 +168,6 @@ set file [open $::env(ECO_OUT).drc.rpt]
 set left [regexp -all {violation type:} [read $file]]
 close $file
 puts "eco_timing: $left router markers after the ECO"
-write_db $::env(ECO_OUT)
 if {$left > 0} {
   error "eco_timing: $left router markers left; see $::env(ECO_OUT).drc.rpt"
 }

@@ -24,36 +24,35 @@ build directory at commit 24ce04a, its full
 passed, the rest not applicable), with the same figures as in
 runs/signoff.csv.
 
-The top `decoder` is detail-routed without a router marker for the first
-time (runs/decoder/spine_height.rst). Four changes got it there: the
-spine's M5 and M6 straps have the tile's pitch (5.4 and 10.8 um), the hold
-margin of the top's repair is 10 ps (7,515 hold buffers, most on scan hops,
-came down to 3,797), the global router reserves more of M2 to M4 so that it
-shows the spine's real congestion, and the spine is 40 um high with no
-rows in the channels, the strips beside the tile rows and the die ends, so
-that every cell outside the notches lies in the spine. The die is now
-731.61 x 190.08 um. The SRAMs also moved by less than a track pitch so that
-their pins lie on the M4 tracks: off the tracks, the router kept 58 to 223
-shorts at them. After the clock tree the top reads +42.4 ps of setup at SS
-in func, +3.4 ps in shift (a combinational reset bypass across the die) and
-+4.7 ps of hold at FF, with estimated wires.
+The top `decoder` has its first final database, GDS and whole sign-off run
+(runs/decoder/route_eco_signoff.rst). Run K40c (die 731.61 x 190.08 um,
+40 um spine, no rows in the channels; runs/decoder/spine_height.rst) was
+routed again from its clock-tree database (no overflow, no router marker),
+taken through the timing ECO stage (`make top-eco`) and the final stage. The
+flow's own power-grid check finds every supply shape connected. The sign-off
+run ends in SIGNOFF FAIL; what fails:
 
-The top still has no final database, GDS or sign-off run: its final stage
-stopped in the flow's power-grid connectivity check. With the spine's M5
-straps at 5.4 um, the 3.19 um collar strips in tile columns 0 and 3 hold no
-strap pair, and in every column the straps stop 7 to 16 rows short of the
-strips' ends, so about 9,400 collar cells and fillers have no supply; the
-fill step also put fillers into the one-site rows that keep the legalizer's
-row grid (runs/decoder/spine_height.rst). The floorplan now runs the notch
-rails over the SRAM's halo to a strap pair in every column and removes the
-collar rows beyond the straps, the fill step leaves the one-site rows
-empty, and the power-grid check of the new floorplan finds only the pins of
-unplaced cells. The run from it (K40c) is detail-routed without a router
-marker (74 minutes on 14 threads), with +92.3 ps of setup in func, +4.4 ps
-in shift and +2.5 ps of hold after the clock tree; its routed database was
-then deleted when the route stage ran again after its fill script changed,
-so it has no final database yet and the route must be repeated from the
-clock tree. Every check that needs the final top stands in signoff/pending.
+- timing: with extracted wires, hold is far below the clock tree's figure
+  (-73 ps in the ECO's session against +2.5 ps with estimated wires). The
+  clock tree reaches the collar registers in the notches and the SRAMs 130
+  to 150 ps after the spine's registers, over long leaf wires, so every SRAM
+  write input carries that skew in hold buffers. The ECO mended hold to
+  +10 ps, but the detailed router cannot route a patched database
+  incrementally here, and the full re-route moved the clock wires: sign-off
+  reads hold -321 ps at SS and -309 ps at FF, setup -394 ps at SS in func,
+  and the reset bypass `rst_n` to `ro_ready` -428 ps in shift;
+- electrical: long scan hops between the fabric's calibration registers,
+  stitched after the tree and never buffered (slew up to 2.28 ns);
+- clocks: port register skew 137 ps and clock slew 163 ps at the collar
+  registers;
+- lvs: six M2 wires or vias of the database are missing from the GDS;
+- placement and macros: the sign-off command compares bounding boxes, so
+  the instances in the tiles' notches fail; these are tool items, and the
+  project's own floorplan check shows nothing over a tile's L.
+
+The static IR drop of the top, fed at the bumps, is 1.43% on VDD and 1.50%
+on VSS, under the 1.8% limit. The scan shift through all 40 chains of the
+final top netlist passes. Every open item stands in signoff/pending.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
