@@ -231,3 +231,19 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers
      -
+   * - K40c route repeated (``route_eco_signoff``)
+     - detailed route
+     - -
+     - -
+     - - / -59.1 (routed, shift, before the ECO)
+     - 0
+     - 0 router markers
+     -
+   * - K40c timing ECO and final (``route_eco_signoff``)
+     - sign-off: FAIL (slack, electrical, clocks, lvs, routing, drc; placement and macros as tool items)
+     - -428.1
+     - -
+     - -321.4 / -308.6
+     - 0
+     - 0 router markers; sign-off drc open
+     - 7,023.5

@@ -92,4 +92,76 @@ feeds the grid at the bumps).
 First sign-off run
 ------------------
 
-(filled in below from ``build/signoff/decoder/report.json``)
+``signoff run signoff/decoder.toml -j 8 --record`` on the final database
+(58 minutes; drc took most of it). Its pending list was still the one
+written before the top had a final database, so most checks that passed
+fail only on their stale pending rows (``remove the row``); the list is now
+rewritten. Verdict and checks, from the run's own summary:
+
+.. code-block:: text
+
+   SIGNOFF FAIL decoder (not signed off)
+   PASS lock size bench design coverage mutants levels goals
+   checks that passed their items (failing only on a stale pending row):
+        structure antenna equiv gatesim crossings parasitics corners grid
+        rtl power constrained exceptions sdc ir record
+   OPEN placement  padding (8): u_tile0 ... u_tile7
+   OPEN macros     22033 overlaps: each SRAM and each cell in a notch with its tile's box
+   OPEN electrical slew/func/SS: 1534 pins over; worst 2.276 ns (at most 0.32);
+                   capacitance: 29 pins over; worst 95.93 fF (at most 46.08)
+   OPEN slack      setup/func/SS -0.39354 ns; hold/func/SS -0.32142 ns;
+                   hold/func/FF -0.30861 ns; output_setup/shift/SS -0.42806 ns;
+                   setup/mbist/SS -0.22631 ns
+   OPEN clocks     port_skew/func/SS/clk 0.13675 ns (at most 0.0625);
+                   slew/func/TT 162.54 ps (at most 60) at g_memory[4].u_collar
+   OPEN lvs        gds/wires: 6 wires, vias or pins of the database are missing from the GDS
+   OPEN routing    Min_Area/M2 32993, Min_Area/M3 2300, Corner_Spacing M2..M6
+                   426/3607/1348/223/9, a few end-of-line
+   OPEN drc        V1.M2.EN.2 38037, M3.S.6 2822, M2.S.6 393, V1.S.3 16, M4.S.2 6, M2.S.2 1
+                   (296 of 1480 windows)
+
+Figures written to ``runs/signoff.csv``: power 87.48 mW, cell area
+7,023.5 um2 (the top's own cells), 654,941 um of wire, worst setup
+-428.1 ps and hold -321.4 ps. Static IR drop at the bumps: 8.99 mV (1.43%)
+on VDD and 9.45 mV (1.50%) on VSS, under the 1.8% limit.
+
+The routing check notes that no wire has a patch: the ECO wrote its
+database after its last ``extract_parasitics``, which drops the detailed
+router's patches. The minimum-area misses and most of the M2 enclosures of
+V1 in drc fit that; the ECO now writes before extracting. The six wires
+missing from the GDS (M2, in the spine) are not yet traced.
+
+Project checks on the final netlists
+------------------------------------
+
+- Scan shift through all 40 chains of the top (its own 8 and the tiles'
+  32): ``SCAN SHIFT PASS``, 0 wrong bits in each chain.
+- Four-state reset check on the final netlists: ``XCHECK 447 samples,
+  0 unknown``, pass.
+- MBIST through the TAP on the final top netlist with the tile's:
+  ``MBIST NETLIST PASS`` (good SRAMs pass, a stuck cell in SRAM 5 is
+  found).
+- IR maps (``make ir-maps``): the top run's drop at each tile's supply
+  pins plus the tile's own run, 5.50 to 7.42 mV (0.87 to 1.18%) on VDD and
+  4.83 to 7.73 mV (0.77 to 1.23%) on VSS; pictures in ``runs/decoder/ir``.
+- Flat timing (``make flat-timing``): the parasitic check passes once
+  drivers without a load are left out (216: the tree's dummy loads and
+  ``htrans[0]``), and fails as it should with one tile copy's SPEF left
+  out (49,367 drivers). Worst slacks, setup / hold: func SS -393.5 /
+  -321.4 ps, func FF +84.8 / -308.6 ps, shift SS -428.1 / -25.2 ps, shift
+  FF -195.8 / -67.8 ps. Hold in shift reads -25.2 ps flat against
+  -321.4 ps in sign-off's shift run; the difference is not yet explained.
+- Floorplan check (``make floorplan-check``): no instance over a tile's L
+  (22,033 in the notches), but each SRAM's halo is 1.984 um on its edge
+  towards the L (the SRAMs moved 16 nm onto the M4 tracks at run K40b), so
+  the check fails; on a copy with a collar cell moved onto the L it also
+  reports that cell.
+
+Not done
+--------
+
+The final stage of the route without the ECO (``build/decoder_k40c_noeco``)
+was built, but its sign-off run was stopped by the machine's memory limit
+(the sign-off process reached 23 GB beside the ECO's 21 GB) after its
+first checks; its figures are not used here. The routing and drc checks
+were not rerun after the patch fix, since that needs the ECO's route again.

@@ -76,29 +76,38 @@ Known weaknesses, beside the open items in signoff/pending:
   boundary glitches, and flush busy clearing early in one ring.
 - Not tested: the pair collector's fairness and a snapshot meeting a counter
   update in the same cycle.
-- The top's repair adds 3,797 hold buffers, most of them on scan hops
-  between registers on different clock-tree leaves
-  (runs/decoder/spine_height.rst).
+- The top's repair after the tree adds about 3,000 hold buffers, most of
+  them on scan hops between registers on different clock-tree leaves and
+  on the SRAMs' write inputs (runs/decoder/spine_height.rst,
+  runs/decoder/route_eco_signoff.rst).
+- The timing ECO cannot patch the routed top incrementally: the detailed
+  router routes every net again, so the ECO routes the whole netlist, and
+  the clock wires that its hold repair was sized for move with it.
 - The global router gives no capacity over a tile on any layer, M7
   included, so every signal between the south edge and the spine uses a
   channel or a die end. Why M7 is closed there was not found.
-- The top's IR run, the IR maps of the eight tile placements, flat timing,
-  the scan shift of the top's chains, and the four-state and MBIST
-  simulations of its final netlist wait for the routed top. The MBIST
-  simulation passes on the placed top's netlist with the tile's final
-  netlist (good SRAMs, and a stuck cell found in SRAM 5).
+- Each SRAM's halo is 1.984 um, not 2 um, on its edge towards the L: the
+  notch is exactly the SRAM's height plus two halos, and putting the SRAM's
+  pins on the M4 tracks moved it by 16 nm.
+- Hold in shift mode reads -25.2 ps in flat timing at SS but -321.4 ps in
+  sign-off's shift run; the cause of the difference is not yet found.
+- The scan shift through all 40 chains, the four-state reset check and the
+  MBIST simulation (good SRAMs, and a stuck cell found in SRAM 5) pass on
+  the final netlists of both levels.
 
 The tile's figures come from its sign-off run at commit 24ce04a (tile RTL
-and flow unchanged since 4b7fa70), the top's placement, clock tree and
-detailed route from commit c097060 (run K40c; K40b at 2902ab7), and the
-bench, coverage and mutant figures from commit d511d61.
+and flow unchanged since 4b7fa70); the top's final database, sign-off run
+and project checks from run K40c routed with the flow at commit c097060
+and the timing ECO at commit 52fc29e (its database written after the last
+extraction, fixed since); the bench, coverage and mutant figures from
+commit d511d61.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top +92.3 ps in func and +4.4 ps in shift after the clock tree (K40c) | tile sign-off; runs/decoder/spine_height.rst |
-| hold at FF | 0 ps | tile +17.0 ps; top +2.5 ps after the clock tree (estimated wires, K40c) | tile sign-off; runs/decoder/spine_height.rst |
+| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top -393.5 ps in func, -428.1 ps in shift (reset bypass), -226.3 ps in mbist | tile sign-off; top sign-off, runs/decoder/route_eco_signoff.rst |
+| hold at FF | 0 ps | tile +17.0 ps; top -308.6 ps (-321.4 ps at SS) | tile sign-off; top sign-off, runs/decoder/route_eco_signoff.rst |
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
@@ -106,12 +115,12 @@ bench, coverage and mutant figures from commit d511d61.
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
-| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.29% (4.67 mW); top not run | tile sign-off |
+| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.29% (4.67 mW); top 1.43% VDD, 1.50% VSS (87.5 mW); at the tiles' pins with their own drop at most 1.23% | tile and top sign-off; runs/decoder/ir |
 | tile cells | about 26,000 | 46,037 | first synthesis |
 | top's own cells | about 16,000 | about 45,460 | synthesis of this session |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` (tile at 24ce04a, top at d511d61) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top not run | build/signoff/NAME/report.json |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL (first whole run) | build/signoff/NAME/report.json |
 
 ## Building and testing
 
@@ -128,7 +137,8 @@ and runs `signoff run --early` on both levels.
 sign-off command on the tile and then the top, and runs the project's own
 checks (four-state reset check, SLVT share, scan shift through every chain,
 flat timing across the hierarchy, the IR maps of the tile placements and the
-MBIST simulation of the netlist). It takes several hours. Other targets:
+MBIST simulation of the netlist, and the top's floorplan rules on its final
+database). It takes several hours. Other targets:
 
 | target | result |
 |---|---|
@@ -136,6 +146,8 @@ MBIST simulation of the netlist). It takes several hours. Other targets:
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-final`, `make top-final` | a level to GDS |
+| `make top-eco` | the timing ECO on the routed top (between route and final) |
+| `make floorplan-check` | the top's floorplan rules on its final database, then once on a copy with a cell moved onto a tile's L, where the check must fail |
 | `make views` | the hand-off views in build/views/ |
 
 Results go to `build/`, which may be a link to a cache folder.
