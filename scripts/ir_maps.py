@@ -452,6 +452,7 @@ heading = f"{'instance':<10} {'orient':<6} {'location um':<20}"
 for net, word, to_mv in rails:
     heading += f" {net + ' top':>8} {'tile':>6} {'sum':>6} {'%':>5}"
 summary = [
+    "Written by scripts/ir_maps.py (make ir-maps); do not edit.",
     f"top run {args.top_out}: supply {supply_mv:.0f} mV, worst {top_mv:.2f} mV ({top_pct:.2f}%), with every tile as a macro",
     f"tile run {args.tile_out}: the tile alone with its own workload activity, worst {own_worst}",
     f"placement {args.placement}",
