@@ -129,7 +129,9 @@ The routing check notes that no wire has a patch: the ECO wrote its
 database after its last ``extract_parasitics``, which drops the detailed
 router's patches. The minimum-area misses and most of the M2 enclosures of
 V1 in drc fit that; the ECO now writes before extracting. The six wires
-missing from the GDS (M2, in the spine) are not yet traced.
+missing from the GDS (M2, in the spine) are not yet traced; the
+three looked at lie over SDFHx1 scan flops of the readout interface, the
+fabric registers and the shadow registers.
 
 Project checks on the final netlists
 ------------------------------------
