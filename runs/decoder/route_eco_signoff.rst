@@ -152,7 +152,13 @@ Project checks on the final netlists
   out (49,367 drivers). Worst slacks, setup / hold: func SS -393.5 /
   -321.4 ps, func FF +84.8 / -308.6 ps, shift SS -428.1 / -25.2 ps, shift
   FF -195.8 / -67.8 ps. Hold in shift reads -25.2 ps flat against
-  -321.4 ps in sign-off's shift run; the difference is not yet explained.
+  -321.4 ps in sign-off's shift run. In sign-off's hold report
+  (``timing/shift/SS/hold.rpt``) the worst path's capture clock passes the
+  shadow registers' clock gate (``u_cfg_shadow/u_shadow_gate/u_icg``) with
+  469 ps from CLK to GCLK, where the kit's Liberty table gives about 50 ps
+  at its 3.5 fF load; that stage alone makes the miss. Why sign-off's
+  delay for that gate differs from flat timing's on the same SPEF is not
+  yet found.
 - Floorplan check (``make floorplan-check``): no instance over a tile's L
   (22,033 in the notches), but each SRAM's halo is 1.984 um on its edge
   towards the L (the SRAMs moved 16 nm onto the M4 tracks at run K40b), so

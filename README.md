@@ -90,7 +90,9 @@ Known weaknesses, beside the open items in signoff/pending:
   notch is exactly the SRAM's height plus two halos, and putting the SRAM's
   pins on the M4 tracks moved it by 16 nm.
 - Hold in shift mode reads -25.2 ps in flat timing at SS but -321.4 ps in
-  sign-off's shift run; the cause of the difference is not yet found.
+  sign-off's shift run, where the shadow registers' clock gate shows 469 ps
+  from CLK to GCLK (about 50 ps in the Liberty table at its load); the
+  cause of the difference is not yet found.
 - The scan shift through all 40 chains, the four-state reset check and the
   MBIST simulation (good SRAMs, and a stuck cell found in SRAM 5) pass on
   the final netlists of both levels.
