@@ -101,6 +101,17 @@ export PRE_CTS_TCL = flow/decoder/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
+# the tree builder puts the tiles' clock pins and the clock gates of the
+# shadow, snapshot and MBIST registers on a macro tree of their own, whose
+# sinks it clustered in groups of four up to 340 um across: on K40c one leaf
+# buffer drove the shadow registers' gate 136 um away, and that wire, routed
+# over 500 um of M5 and M6, made the gate's clock 469 ps late at sign-off
+# (hold -321 ps into the shadow registers); a macro cluster spans at most
+# 20 um, as a register cluster does. CTS_ARGS replaces the settings above, so
+# they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
+  -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/decoder/post_cts.tcl
 # 10 ps: with ideal clocks the placed scan hops (flop output to the next scan
@@ -114,16 +125,21 @@ export HOLD_SLACK_MARGIN = 10
 export DECODER_LEGALIZE_ARGS := $(DETAIL_PLACEMENT_ARGS)
 
 # global route
-# repair after global routing legalizes its buffers with the tiles as blocks,
-# which would move the collar cells out of the notches, and a buffer dropped
-# over a tile lies beyond the legalizer's default reach; timing is repaired
-# once, after the clock tree
-export SKIP_INCREMENTAL_REPAIR = 1
+# the global router detours nets round the spine's congested stretches: on
+# K40c, nets of 110 to 140 um span carried 390 to 500 um of wire (90 fF, up to
+# 400 ps of wire delay at sign-off), which no repair had seen, since timing was
+# repaired only with the placement estimate. The stage now repairs design and
+# timing with the global route's parasitics, and its legalization takes the
+# tiles as cover cells (flow/decoder/global_route_stage.tcl), so the collar
+# cells stay in their notches; the most critical tenth of the nets is routed
+# first.
+export SKIP_INCREMENTAL_REPAIR = 0
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 10 -verbose
 # the kit has no antenna rules, and the repair's placement check fails on the
 # tiles' notch cells
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export PRE_GLOBAL_ROUTE_TCL = flow/decoder/global_route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/decoder/global_route_stage.tcl
 
 # detailed route and fill
 # the fill step gets no cells (FILL_CELLS is empty on the flow's command line)

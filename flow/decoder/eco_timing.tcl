@@ -1,6 +1,7 @@
 # Timing ECO on the routed top: hold and setup repair with extracted
-# parasitics, legalization of the new and resized cells only, then a route of
-# the patched netlist as a whole, as in the flow's route stage.
+# parasitics, legalization of the new and resized cells only, an incremental
+# global route of the nets that changed, and a detailed route of the patched
+# netlist as a whole along the route stage's guides.
 #   ECO_IN       routed database (5_route.odb, with fill)
 #   ECO_OUT      database to write
 #   ECO_THREADS  threads for the router
@@ -70,6 +71,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the global router follows the repair: the nets that it changes or whose
+# cells move get new guides, and every other net keeps the guides of the
+# route stage, so that its topology, and the parasitics the repair was sized
+# for, stay (a first version routed the whole netlist globally again, which
+# moved the clock wires and left hold at -57.8 ps after a repair to +10 ps)
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/decoder/global_route_pre.tcl
+global_route -start_incremental
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 # what the repair left, for the log
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1
@@ -129,10 +139,15 @@ $tile_master setType COVER
 detailed_placement -max_displacement {100 90}
 $tile_master setType BLOCK
 
-# every signal wire is removed and the whole netlist routed again: on a
-# routed database the detailed router routes every net along its guides
-# anyway and meets the wires in place as obstacles (an ECO that kept them had
-# 725,930 markers 30% into the first pass)
+global_route -end_incremental -congestion_report_file $::env(ECO_OUT).congestion.rpt
+if {[file exists $::env(ECO_OUT).congestion.rpt] && [file size $::env(ECO_OUT).congestion.rpt] > 0} {
+  error "eco_timing: the incremental global route left overflow; see $::env(ECO_OUT).congestion.rpt"
+}
+
+# every signal wire is removed and the whole netlist routed again along its
+# guides: on a routed database the detailed router routes every net along
+# its guides anyway and meets the wires in place as obstacles (an ECO that
+# kept them had 725,930 markers 30% into the first pass)
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -143,10 +158,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_timing: wires of $removed signal nets removed"
-set_routing_layers -signal M2-M7 -clock M4-M7
-source flow/decoder/global_route_pre.tcl
-pin_access
-global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
 
 foreach inst [$block getInsts] {

@@ -63,6 +63,10 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # the SRAM clock pins and the scan order changed the netlist since the last
 # estimate
 estimate_parasitics -placement
+# the scan hops that the restitch made were never buffered: on K40c hops of
+# 100 to 140 um between the fabric calibration registers reached 2.28 ns of
+# slew and 96 fF at sign-off
+repair_design_helper
 repair_timing_helper
 
 # the tiles are cover cells while the repaired cells are legalized, as in
