@@ -28,11 +28,6 @@ source flow/decoder/floorplan_util.tcl
 source flow/decoder/notch_cells.tcl
 source $platform/setRC.tcl
 set_thread_count $::env(ECO_THREADS)
-set ::clock_tree_built 1
-read_sdc flow/decoder/flow.sdc
-set_propagated_clock [all_clocks]
-# scan_en and test_mode stay free for hold, as in the flow after the tree
-set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 proc eco_extract {} {
@@ -44,6 +39,13 @@ proc eco_report {label} {
   report_worst_slack -min -digits 2
 }
 eco_extract
+# the port budgets count from the mean clock arrival, which the SDC takes
+# when it is read: it is read once the wires are extracted
+set ::clock_tree_built 1
+read_sdc flow/decoder/flow.sdc
+set_propagated_clock [all_clocks]
+# scan_en and test_mode stay free for hold, as in the flow after the tree
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 eco_report before
 
 # every placed cell keeps its place; fill comes out and goes back at the end
@@ -80,6 +82,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/decoder/global_route_pre.tcl
 global_route -start_incremental
 
+# slew and capacitance with extracted wires: sign-off read 1,534 pins over
+# the 320 ps slew limit on K40c, where the last repair of design had used
+# the placement estimate; the margins cover the difference between this
+# extraction and sign-off's
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 # what the repair left, for the log
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1
@@ -139,10 +146,12 @@ $tile_master setType COVER
 detailed_placement -max_displacement {100 90}
 $tile_master setType BLOCK
 
-global_route -end_incremental -congestion_report_file $::env(ECO_OUT).congestion.rpt
-if {[file exists $::env(ECO_OUT).congestion.rpt] && [file size $::env(ECO_OUT).congestion.rpt] > 0} {
-  error "eco_timing: the incremental global route left overflow; see $::env(ECO_OUT).congestion.rpt"
-}
+# the incremental route may leave a little overflow where new cells went
+# into full routing cells (on K40c's route: GRT-0116 without
+# -allow_congestion, GRT-0115 with it; the stage writes no congestion report
+# then, so the log's warning is the record); the detailed router resolves it
+# or leaves markers, which fail the stage below
+global_route -end_incremental -allow_congestion
 
 # every signal wire is removed and the whole netlist routed again along its
 # guides: on a routed database the detailed router routes every net along
