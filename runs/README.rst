@@ -247,3 +247,35 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers; sign-off drc open
      - 7,023.5
+   * - K40d, macro clusters of 20 um, repair at global route (``clock_clusters_grt_repair``)
+     - global route
+     - +4.84 (global route)
+     - 0
+     - -
+     - 0
+     - -
+     -
+   * - K56, the same with a 56 um spine (``clock_clusters_grt_repair``)
+     - global route
+     - +12.55 (global route)
+     - 0
+     - -
+     - 0
+     - -
+     -
+   * - K40d detailed route, final without the ECO (``clock_clusters_grt_repair``)
+     - final report
+     - +18.93 (routed, func)
+     - 0
+     - +13.05 / -10.55 (routed, func)
+     - 0
+     - 0 router markers
+     -
+   * - K40d timing ECO (``clock_clusters_grt_repair``)
+     - timing ECO; the machine was replaced during its final stage
+     - +290.44 (ECO session)
+     - 0
+     - +10.01 (ECO session)
+     - 0 (GRT-0115 warning)
+     - 0 router markers
+     -
