@@ -1,5 +1,5 @@
 DECODER_WORK = build/decoder
-DECODER_CORES ?= 4
+DECODER_CORES ?= 14
 DECODER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DECODER_TECH_LEF = $(DECODER_WORK)/platform/asap7_tech_overlap.lef
 DECODER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/decoder/config.mk \

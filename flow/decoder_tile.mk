@@ -1,7 +1,7 @@
 TILE_BUILD ?= build/decoder_tile
 TILE_RESULTS = $(TILE_BUILD)/results
 TILE_CONFIG = flow/decoder_tile/config.mk
-TILE_CORES ?= 4
+TILE_CORES ?= 8
 TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/decoder_tile.json"))["files"]))')
 
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line;
