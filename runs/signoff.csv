@@ -25,7 +25,7 @@ decoder_tile,excepted_endpoints,0
 decoder_tile,exceptions,4
 decoder_tile,hold_slack_ns,0.017041
 decoder_tile,period_ns,1.25
-decoder_tile,power_mw,4.67302
+decoder_tile,power_mw,4.67289
 decoder_tile,setup_slack_ns,0.033975
 decoder_tile,synth_cells,46037
 decoder_tile,timed_endpoints,13526

@@ -1,0 +1,33 @@
+Both levels rebuilt from a clean build folder (K40e)
+====================================================
+
+The machine was replaced, and with it the build folder. Both levels were
+rebuilt from committed files with the flow at commit 5997bc1 (the flow of
+commit 736869d with the thread counts pinned: tile 8, top 14): ``make
+tile-final tile-abstract``, then ``make top-final``. The top run is K40e.
+
+Tile
+----
+
+The tile repeats its signed-off build exactly: global route printed
+``global route: worst setup slack 49.9 ps, least to go on -20 ps``, and the
+detailed router converged in the same seven passes (15,390, 2,137, 1,554,
+28, 2, 2 and 0 violations), here in 61 minutes (32 on the earlier
+machine). ``signoff run signoff/decoder_tile.toml --record`` (two cores,
+about 70 minutes) closed with:
+
+.. code-block:: text
+
+   SIGNOFF PASS decoder_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+with setup +33.975 ps at SS, hold +17.041 ps at FF and 13,526 timed
+endpoints, as before; the power figure moved from 4.67302 to 4.67289 mW.
+
+Top up to global route
+----------------------
+
+Synthesis, floorplan, placement and the clock tree ran in about 40
+minutes. The global route repeats K40d's to the figure: 11 extra
+iterations, 740,500 um, no overflow; its repair inserted 171 buffers in 109
+nets (107 slew and 2 capacitance misses) and 163 hold buffers (443
+endpoints under the 10 ps margin), with no setup miss at SS.

@@ -19,10 +19,11 @@ integration in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Not signed off. The tile `decoder_tile` signs off: rebuilt from a clean
-build directory at commit 24ce04a, its full
-`signoff run signoff/decoder_tile.toml` ends in SIGNOFF PASS (27 checks
-passed, the rest not applicable), with the same figures as in
-runs/signoff.csv.
+build folder on a new machine with the flow at commit 5997bc1, its full
+`signoff run signoff/decoder_tile.toml --record` ends in SIGNOFF PASS (26
+checks passed, the rest not applicable), with the figures of its run at
+commit 24ce04a; only the power figure moved, from 4.67302 to 4.67289 mW
+(runs/decoder/full_rebuild.rst).
 
 The top `decoder` has its first final database, GDS and whole sign-off run
 (runs/decoder/route_eco_signoff.rst). Run K40c (die 731.61 x 190.08 um,
