@@ -31,3 +31,22 @@ minutes. The global route repeats K40d's to the figure: 11 extra
 iterations, 740,500 um, no overflow; its repair inserted 171 buffers in 109
 nets (107 slew and 2 capacitance misses) and 163 hold buffers (443
 endpoints under the 10 ps margin), with no setup miss at SS.
+
+Top: detailed route and final stage
+-----------------------------------
+
+The detailed router (14 threads) took 2 h 15 min on this machine, whose
+cores run at 2.0 GHz (K40d: 64 minutes on 13 threads). Markers pass by
+pass differ from K40d's, but the result is the same wire and via count:
+
+.. code-block:: text
+
+   17,443   2,231   1,296   50   0          636,953 um, 577,693 vias
+
+At that speed the timing ECO (about 72 minutes on the earlier machine, two
+hours or more here) and a whole sign-off run after it would not end within
+the session, so the route's own result was taken through the final stage
+without the ECO (``make top-final DECODER_ECO=0``, 12 minutes). The final
+report reads the same as K40d's route before its ECO: worst setup +18.93
+ps, TNS 0, and the flow's own drop analysis (over its own sources, not the
+bumps) ``Percentage drop : 3.81 %`` on VDD and 3.46% on VSS.
