@@ -50,3 +50,34 @@ without the ECO (``make top-final DECODER_ECO=0``, 12 minutes). The final
 report reads the same as K40d's route before its ECO: worst setup +18.93
 ps, TNS 0, and the flow's own drop analysis (over its own sources, not the
 bumps) ``Percentage drop : 3.81 %`` on VDD and 3.46% on VSS.
+
+Top sign-off of layout, timing and lvs (K40e, without the ECO)
+--------------------------------------------------------------
+
+``signoff run signoff/decoder.toml --only layout,timing,lvs --out
+build/signoff_k40e/decoder`` on the final database (drc and the function
+and logic groups left out for time; about 45 minutes). Against K40c's whole
+run:
+
+.. code-block:: text
+
+   PASS  power, parasitics, corners, grid, exceptions, constrained, sdc, ir
+   PASS  lvs (K40c: 6 wires of the database missing from the GDS; the
+         row was then stale, so the run printed FAIL on pending/* alone)
+   OPEN  slack       57 of 63 items passed: setup passes in every mode at
+                     every corner (K40c: -393.5 ps at SS); hold
+                     -10.548 ps at FF in func and shift (21 endpoints,
+                     u_cfg_shadow/shadow_spatial[4] to SRAM 0 wd_in[36]),
+                     -10.13 ps at FF in mbist (17, scan_in[32]), and
+                     -0.018 ps at TT (ro_data[3] to u_readout_if/skid_data[3])
+   OPEN  electrical  slew at SS: 224 pins over 320 ps, worst 406.9 ps
+                     (K40c: 1,534, worst 2.28 ns); TT 44, FF 53
+   OPEN  clocks      port register skew passes (K40c: 137 ps); clock slew
+                     174.75 ps at TT (limit 60) at g_memory[2].u_collar,
+                     340 of 8,618 clock pins
+   OPEN  placement, macros   the tool items, as before
+
+The hold misses are what K40d's timing ECO mended on the same route (to
++10.0 ps in its session, including the input-port paths); the slew misses
+are nets that the repairs before routing sized with estimated wires and
+no slew margin. The clock slew at the collar registers is the tree's own.
