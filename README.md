@@ -25,35 +25,32 @@ checks passed, the rest not applicable), with the figures of its run at
 commit 24ce04a; only the power figure moved, from 4.67302 to 4.67289 mW
 (runs/decoder/full_rebuild.rst).
 
-The top `decoder` has its first final database, GDS and whole sign-off run
-(runs/decoder/route_eco_signoff.rst). Run K40c (die 731.61 x 190.08 um,
-40 um spine, no rows in the channels; runs/decoder/spine_height.rst) was
-routed again from its clock-tree database (no overflow, no router marker),
-taken through the timing ECO stage (`make top-eco`) and the final stage. The
-flow's own power-grid check finds every supply shape connected. The sign-off
-run ends in SIGNOFF FAIL; what fails:
+The top `decoder` was rebuilt from a clean build folder as run K40e (flow
+at commit 5997bc1; runs/decoder/full_rebuild.rst): die 731.61 x 190.08 um,
+40 um spine, clock-tree macro clusters of at most 20 um, design and timing
+repair at global route (no overflow), detailed route with no marker. For
+time, the route's result went through the final stage without the timing
+ECO (`make top-final DECODER_ECO=0`), and sign-off ran the layout, timing
+and lvs groups only (`--only layout,timing,lvs`). Against K40c's whole run
+(runs/decoder/route_eco_signoff.rst):
 
-- timing: with extracted wires, hold is far below the clock tree's figure
-  (-73 ps in the ECO's session against +2.5 ps with estimated wires). The
-  clock tree reaches the collar registers in the notches and the SRAMs 130
-  to 150 ps after the spine's registers, over long leaf wires, so every SRAM
-  write input carries that skew in hold buffers. The ECO mended hold to
-  +10 ps, but the detailed router cannot route a patched database
-  incrementally here, and the full re-route moved the clock wires: sign-off
-  reads hold -321 ps at SS and -309 ps at FF, setup -394 ps at SS in func,
-  and the reset bypass `rst_n` to `ro_ready` -428 ps in shift;
-- electrical: long scan hops between the fabric's calibration registers,
-  stitched after the tree and never buffered (slew up to 2.28 ns);
-- clocks: port register skew 137 ps and clock slew 163 ps at the collar
-  registers;
-- lvs: six M2 wires or vias of the database are missing from the GDS;
+- setup passes in every mode at every corner (K40c: -393.5 ps at SS);
+- hold misses by 10.5 ps at FF (21 endpoints, SRAM 0 write data and input
+  ports) and by 0.018 ps at TT: the timing ECO, which mended hold on the
+  same route to +10.0 ps in its own session (run K40d), was not run;
+- electrical: 224 pins over the 320 ps slew limit at SS, worst 407 ps
+  (K40c: 1,534, worst 2.28 ns);
+- clocks: port register skew passes (K40c: 137 ps); clock slew at TT is
+  175 ps at the collar registers in the notches (limit 60);
+- lvs passes (K40c: six wires missing from the GDS);
 - placement and macros: the sign-off command compares bounding boxes, so
   the instances in the tiles' notches fail; these are tool items, and the
-  project's own floorplan check shows nothing over a tile's L.
+  project's own floorplan check shows nothing over a tile's L;
+- drc was not rerun (K40c's run stands in signoff/pending).
 
 The static IR drop of the top, fed at the bumps, is 1.43% on VDD and 1.50%
-on VSS, under the 1.8% limit. The scan shift through all 40 chains of the
-final top netlist passes. Every open item stands in signoff/pending.
+on VSS in K40e's run, as in K40c's, under the 1.8% limit. Every open item stands in
+signoff/pending.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
@@ -82,35 +79,38 @@ Known weaknesses, beside the open items in signoff/pending:
   on the SRAMs' write inputs (runs/decoder/spine_height.rst,
   runs/decoder/route_eco_signoff.rst).
 - The timing ECO cannot patch the routed top incrementally: the detailed
-  router routes every net again, so the ECO routes the whole netlist, and
-  the clock wires that its hold repair was sized for move with it.
+  router routes every net again, so the ECO routes the whole netlist in
+  detail, along the route stage's guides for every net it did not change
+  (the clock wires keep their topology). On the present machine that is
+  over two hours, which is why K40e was signed off without it.
 - The global router gives no capacity over a tile on any layer, M7
   included, so every signal between the south edge and the spine uses a
   channel or a die end. Why M7 is closed there was not found.
 - Each SRAM's halo is 1.984 um, not 2 um, on its edge towards the L: the
   notch is exactly the SRAM's height plus two halos, and putting the SRAM's
   pins on the M4 tracks moved it by 16 nm.
-- Hold in shift mode reads -25.2 ps in flat timing at SS but -321.4 ps in
-  sign-off's shift run, where the shadow registers' clock gate shows 469 ps
-  from CLK to GCLK (about 50 ps in the Liberty table at its load); the
-  cause of the difference is not yet found.
+- K40c's hold misses of about -320 ps at the shadow registers came from
+  the wire into their clock gate: the tree hung the gate on a leaf buffer
+  136 um away (263 ps of Elmore delay in sign-off's SPEF). Macro clusters
+  of at most 20 um put the gate next to its leaf from K40d on
+  (runs/decoder/clock_clusters_grt_repair.rst).
 - The scan shift through all 40 chains, the four-state reset check and the
   MBIST simulation (good SRAMs, and a stuck cell found in SRAM 5) pass on
   the final netlists of both levels.
 
-The tile's figures come from its sign-off run at commit 24ce04a (tile RTL
-and flow unchanged since 4b7fa70); the top's final database, sign-off run
-and project checks from run K40c routed with the flow at commit c097060
-and the timing ECO at commit 52fc29e (its database written after the last
-extraction, fixed since); the bench, coverage and mutant figures from
-commit d511d61.
+The tile's figures come from its sign-off run on the rebuild with the flow
+at commit 5997bc1 (the same as at commit 24ce04a); the top's final database
+and its sign-off run of layout, timing and lvs from run K40e with the flow
+at commit 5997bc1, without the timing ECO; the top's drc, the project checks
+marked K40c, and the function figures of the top from run K40c (flow at
+commit c097060, ECO at 52fc29e) and commit d511d61.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top -393.5 ps in func, -428.1 ps in shift (reset bypass), -226.3 ps in mbist | tile sign-off; top sign-off, runs/decoder/route_eco_signoff.rst |
-| hold at FF | 0 ps | tile +17.0 ps; top -308.6 ps (-321.4 ps at SS) | tile sign-off; top sign-off, runs/decoder/route_eco_signoff.rst |
+| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top met in every mode (K40e, no slack item fails for setup) | tile sign-off; top K40e sign-off of layout, timing and lvs, runs/decoder/full_rebuild.rst |
+| hold at FF | 0 ps | tile +17.0 ps; top -10.5 ps (-0.018 ps at TT), before the timing ECO | tile sign-off; top K40e, runs/decoder/full_rebuild.rst |
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
@@ -118,12 +118,12 @@ commit d511d61.
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
-| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.29% (4.67 mW); top 1.43% VDD, 1.50% VSS (87.5 mW); at the tiles' pins with their own drop at most 1.23% | tile and top sign-off; runs/decoder/ir |
+| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.29% (4.67 mW); top 1.43% VDD, 1.50% VSS (K40e; K40c at 87.5 mW); at the tiles' pins with their own drop at most 1.23% (K40c) | tile sign-off; top K40e sign-off; runs/decoder/ir |
 | tile cells | about 26,000 | 46,037 | first synthesis |
 | top's own cells | about 16,000 | about 45,460 | synthesis of this session |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` (tile at 24ce04a, top at d511d61) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL (first whole run) | build/signoff/NAME/report.json |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL (K40c whole run); K40e's run of layout, timing and lvs: slack, electrical and clocks open | build/signoff/NAME/report.json, runs/decoder/full_rebuild.rst |
 
 ## Building and testing
 
