@@ -107,11 +107,17 @@ set removed 0
 foreach row [$block getRows] {
   if {![string match notch_* [$row getName]]} continue
   set box [$row getBBox]
+  # the nearest SRAM east of the row: the rail must not run on over the
+  # SRAMs of the tiles further east (a first version took the last one found,
+  # and its rails crossed every SRAM of the tile row on M2)
   set rail_end ""
   foreach sram $srams {
     set sram_box [$sram getBBox]
     if {[$sram_box xMin] >= [$box xMax] && [$sram_box yMin] <= [$box yMin] && [$sram_box yMax] >= [$box yMax]} {
-      set rail_end [expr {[$sram_box xMin] - 100}]
+      set end [expr {[$sram_box xMin] - 100}]
+      if {$rail_end eq "" || $end < $rail_end} {
+        set rail_end $end
+      }
     }
   }
   if {$rail_end eq ""} {

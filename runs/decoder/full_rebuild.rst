@@ -81,3 +81,30 @@ The hold misses are what K40d's timing ECO mended on the same route (to
 +10.0 ps in its session, including the input-port paths); the slew misses
 are nets that the repairs before routing sized with estimated wires and
 no slew margin. The clock slew at the collar registers is the tree's own.
+
+Routing check: supply rails over the SRAMs
+------------------------------------------
+
+K40e's routing check passed the router's own rules (K40c's minimum-area and
+corner-spacing misses came from the ECO's database) and reported 24 shorts
+of VSS to the SRAMs' M2 obstructions, the first at g_memory[0] (167.606,
+117.720 um). They come from the floorplan: ``flow/decoder/pdn.tcl`` ends
+each collar row's M2 rails 0.1 um short of an SRAM east of the row, but
+took the last such SRAM in its list rather than the nearest, so the rails
+of tile columns 0 to 2 run on over the SRAMs and the tiles' L of the same
+tile row. Read from the sign-off run's shape dump: 147 to 441 M2 rails of
+each supply cross each SRAM of columns 0 to 2. K40c's floorplan (commit
+c097060) had the same rails.
+
+The script now takes the nearest SRAM. Its floorplan stage alone
+(``make top-floorplan DECODER_WORK=build/decoder_fpfix``) printed
+
+.. code-block:: text
+
+   notch rails: 1076 collar rows joined to M5 straps, 100 rows beyond the straps removed
+   (K40e: 1151 joined, 25 removed)
+
+and a count of M2 supply shapes over an SRAM in ``2_floorplan.odb`` gave 0
+(K40e: 3,528). The 75 more rows removed are collar rows whose own rails
+now meet no M5 strap pair of their net; whether the collar cells still fit
+in the rows left is decided by the placement of the next run.
