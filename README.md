@@ -43,6 +43,13 @@ and lvs groups only (`--only layout,timing,lvs`). Against K40c's whole run
 - clocks: port register skew passes (K40c: 137 ps); clock slew at TT is
   175 ps at the collar registers in the notches (limit 60);
 - lvs passes (K40c: six wires missing from the GDS);
+- routing: the router's rules hold, but the check reports 24 shorts of VSS
+  to the SRAMs' M2 obstructions: the collar rows' M2 rails ran on over the
+  SRAMs and tiles further along their tile row (a floorplan script error
+  since commit c097060, K40c included). The script is fixed at commit
+  a234f7a (no M2 supply shape over an SRAM at the floorplan; 75 more
+  collar rows removed for want of a strap), not yet taken to routing, so
+  `make signoff` at that commit builds a run newer than K40e;
 - placement and macros: the sign-off command compares bounding boxes, so
   the instances in the tiles' notches fail; these are tool items, and the
   project's own floorplan check shows nothing over a tile's L;
