@@ -106,5 +106,8 @@ The script now takes the nearest SRAM. Its floorplan stage alone
 
 and a count of M2 supply shapes over an SRAM in ``2_floorplan.odb`` gave 0
 (K40e: 3,528). The 75 more rows removed are collar rows whose own rails
-now meet no M5 strap pair of their net; whether the collar cells still fit
-in the rows left is decided by the placement of the next run.
+now meet no M5 strap pair of their net. The same folder's placement
+(``make top-place``, 4 threads, so not the pinned run) legalized every cell,
+the collar cells in the rows left included, and wrote ``3_place.odb``; its
+report reads worst slack -651.5 ps with ideal clocks against K40e's -640.4
+ps at the same stage (both before the tree and its port budgets).
