@@ -111,3 +111,22 @@ now meet no M5 strap pair of their net. The same folder's placement
 the collar cells in the rows left included, and wrote ``3_place.odb``; its
 report reads worst slack -651.5 ps with ideal clocks against K40e's -640.4
 ps at the same stage (both before the tree and its port budgets).
+
+Project checks on K40e
+----------------------
+
+``make -k -j 3 checks CHECKS_TOP_OUT=build/signoff_k40e/decoder`` on the
+final netlists of this run and the tile's:
+
+.. code-block:: text
+
+   VT SHARE PASS: SLVT 0.00% of cells (tile), 21.95% (top), limit 28%
+   XCHECK PASS (RTL, and the final netlists: 447 samples, 0 unknown)
+   SCAN SHIFT PASS (the tile's four chains, the top's 40)
+   MBIST NETLIST PASS (good SRAMs pass; the stuck cell in SRAM 5 is found)
+   flat timing func  SS: setup +18.9 ps, hold +17.8 ps   FF: setup +279.3 ps, hold -10.5 ps
+   flat timing shift SS: setup +59.3 ps, hold +18.8 ps   FF: setup +222.6 ps, hold -6.0 ps
+   flat timing mbist SS: setup +18.9 ps, hold +17.8 ps   FF: setup +279.3 ps, hold -6.0 ps
+   floorplan checks: 52169 passed, 8 failed (each SRAM's 2 um halo, as before)
+   ir_maps: 8 tile pictures and summary.txt written to runs/decoder/ir
+            (worst sum 1.23%, within 0.01 mV of K40c's)

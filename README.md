@@ -103,7 +103,7 @@ Known weaknesses, beside the open items in signoff/pending:
   (runs/decoder/clock_clusters_grt_repair.rst).
 - The scan shift through all 40 chains, the four-state reset check and the
   MBIST simulation (good SRAMs, and a stuck cell found in SRAM 5) pass on
-  the final netlists of both levels.
+  the final netlists of both levels (K40e's top, `make checks`).
 
 The tile's figures come from its sign-off run on the rebuild with the flow
 at commit 5997bc1 (the same as at commit 24ce04a); the top's final database
@@ -121,7 +121,7 @@ commit c097060, ECO at 52fc29e) and commit d511d61.
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
-| SLVT share | at most 28% of cells | tile 0.0% (final netlist); top 20.6% (after the clock tree, third placement) | `scripts/vt_share.py` |
+| SLVT share | at most 28% of cells | tile 0.0%; top 21.95% (final netlists, K40e) | `scripts/vt_share.py` |
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
