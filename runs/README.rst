@@ -67,6 +67,15 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 5,786 (49,415 cells)
 
+   * - rebuilt on a new machine (``decoder/full_rebuild``)
+     - sign-off: PASS
+     - +34.0
+     - 0
+     - - / +17.0
+     - 0
+     - 0
+     - 5,786 (49,415 cells)
+
 .. list-table:: Top ``decoder``
    :header-rows: 1
 
@@ -279,3 +288,11 @@ area. A dash marks a figure that the stage does not give.
      - 0 (GRT-0115 warning)
      - 0 router markers
      -
+   * - K40e, both levels rebuilt, final without the ECO (``full_rebuild``)
+     - sign-off of layout, timing and lvs: slack (hold at FF), electrical, clocks and routing open; placement and macros as tool items
+     - +18.93
+     - 0
+     - +17.8 / -10.5
+     - 0
+     - 0 router markers; 24 supply shorts over the SRAMs
+     - 7,108.5
