@@ -160,7 +160,9 @@ database). It takes several hours. Other targets:
 | `make floorplan-check` | the top's floorplan rules on its final database, then once on a copy with a cell moved onto a tile's L, where the check must fail |
 | `make views` | the hand-off views in build/views/ |
 
-Results go to `build/`, which may be a link to a cache folder.
+Results go to `build/`, which may be a link to a cache folder. The flows
+run at pinned thread counts (`TILE_CORES` 8, `DECODER_CORES` 14), and a run
+repeats exactly only at the same counts.
 
 ## Tools
 
