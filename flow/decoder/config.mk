@@ -120,6 +120,12 @@ export POST_CTS_TCL = flow/decoder/post_cts.tcl
 # of them in the densest stretch of the spine); routed wires only add delay to
 # a hop, and the chains are ordered by clock leaf after the tree
 export HOLD_SLACK_MARGIN = 10
+# the repairs of design after the tree and at global route aim 20% under the
+# slew and capacitance limits (the hooks set SLEW_MARGIN and CAP_MARGIN from
+# this, so that placement keeps its own repair): K40e's routed wires, which
+# the repairs had seen only as estimates, left 224 pins over the 320 ps
+# limit at SS (worst 407 ps)
+export DECODER_REPAIR_MARGIN = 20
 # the stage drops the placement variables, and its legalization after repair
 # needs the same reach
 export DECODER_LEGALIZE_ARGS := $(DETAIL_PLACEMENT_ARGS)

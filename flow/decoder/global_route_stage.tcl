@@ -1,6 +1,10 @@
 # Hook ahead of the flow's global route stage (PRE_GLOBAL_ROUTE_TCL).
 source flow/decoder/global_route_pre.tcl
 
+# margins of the repairs of design from here on (config.mk)
+set ::env(SLEW_MARGIN) $::env(DECODER_REPAIR_MARGIN)
+set ::env(CAP_MARGIN) $::env(DECODER_REPAIR_MARGIN)
+
 # the clock nets take the upper layers, whose resistance is 12 to 20 ohm/um
 # against 36 to 46 on M2 and M3; the tree was built for M5 wires
 # (flow/decoder/cts_pre.tcl)

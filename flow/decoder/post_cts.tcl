@@ -36,6 +36,60 @@ proc read_register_leaves {sram} {
   return $leaves
 }
 
+# The SRAM's clock pin (25 fF) gets a buffer of its own beside the leaf
+# buffer of its read register: same master, same input net, so that it is
+# clocked with its read register, placed in the collar's strip at the
+# height of the pin. On K40e the pin hung on the leaf net itself, whose
+# buffer had been sized for 24 flops: at sign-off the SRAM's pin had 148 ps
+# of slew at TT and the leaf's registers up to 175 ps (limit 60).
+proc sram_clock_buffer {sram leaf_net} {
+  set block [ord::get_db_block]
+  set leaf_buffer ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq ""} {
+    error "[$sram getName]: leaf net [$leaf_net getName] has no driver"
+  }
+  set input_net [[$leaf_buffer findITerm A] getNet]
+  if {$input_net eq "NULL"} {
+    error "[$sram getName]: leaf buffer [$leaf_buffer getName] has no input net"
+  }
+  set id [string map {\\ "" [ _ ] _ . _ / _} [$sram getName]]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$id]
+  set net [odb::dbNet_create $block clknet_sram_$id]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  # the strip of the collar group nearest to the pin, and the pin's height
+  # within it
+  set pin [[$sram findITerm clk] getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  foreach group [$block getGroups] {
+    if {![string match notch_* [$group getName]]} continue
+    foreach box [[$group getRegion] getBoundaries] {
+      set dx [expr {max(0, [$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax])}]
+      set dy [expr {max(0, [$box yMin] - $pin_y, $pin_y - [$box yMax])}]
+      if {$best eq "" || $dx + $dy < [lindex $best 0]} {
+        set best [list [expr {$dx + $dy}] $group $box]
+      }
+    }
+  }
+  lassign $best distance group box
+  set width [[$leaf_buffer getMaster] getWidth]
+  set height [[$leaf_buffer getMaster] getHeight]
+  set x [expr {max([$box xMin], [$box xMax] - $width)}]
+  set y [expr {min(max($pin_y - $height / 2, [$box yMin]), [$box yMax] - $height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $group addInst $buffer
+  puts "[$sram getName]: clk on [$buffer getName] ([[$buffer getMaster] getName]) in [$group getName], input [$input_net getName] as [$leaf_buffer getName]"
+}
+
 foreach sram [insts_of_master fakeram_256x64] {
   set clock_pin [$sram findITerm clk]
   if {[$clock_pin getNet] ne "NULL"} {
@@ -46,9 +100,10 @@ foreach sram [insts_of_master fakeram_256x64] {
     error "[$sram getName]: no flop on its read data to take the clock from"
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  $clock_pin connect [[ord::get_db_block] findNet $leaf]
-  puts "[$sram getName]: clk on $leaf ([dict get $leaves $leaf] read register flops)"
+  sram_clock_buffer $sram [[ord::get_db_block] findNet $leaf]
+  puts "[$sram getName]: clk beside $leaf ([dict get $leaves $leaf] read register flops)"
 }
+global_connect
 
 source flow/decoder/scan_restitch.tcl
 
