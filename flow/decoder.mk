@@ -121,13 +121,14 @@ top-route: $(DECODER_WORK)/route.done
 DECODER_ECO ?= 1
 DECODER_ECO_HOLD_MARGIN ?= 10
 DECODER_ECO_SETUP_MARGIN ?= 5
-DECODER_ECO_INPUTS = $(DECODER_RESULTS)/5_route_routed.odb $(DECODER_HASH)/eco.settings flow/decoder/eco_timing.tcl flow/decoder/fill_util.tcl flow/decoder/global_route_pre.tcl \
+DECODER_ECO_CLOCK_SLEW ?= 50
+DECODER_ECO_INPUTS = $(DECODER_RESULTS)/5_route_routed.odb $(DECODER_HASH)/eco.settings flow/decoder/eco_timing.tcl flow/decoder/clock_split.tcl flow/decoder/fill_util.tcl flow/decoder/global_route_pre.tcl \
   flow/decoder/floorplan_util.tcl flow/decoder/notch_cells.tcl flow/decoder/flow.sdc \
   $(wildcard build/decoder_tile/abstract/decoder_tile_*.lib)
 
 $(DECODER_HASH)/eco.sha: $(DECODER_WORK)/route.done decoder-force
 	@mkdir -p $(DECODER_HASH)
-	@echo "eco $(DECODER_ECO) hold $(DECODER_ECO_HOLD_MARGIN) setup $(DECODER_ECO_SETUP_MARGIN)" > $(DECODER_HASH)/eco.settings
+	@echo "eco $(DECODER_ECO) hold $(DECODER_ECO_HOLD_MARGIN) setup $(DECODER_ECO_SETUP_MARGIN) clock slew $(DECODER_ECO_CLOCK_SLEW)" > $(DECODER_HASH)/eco.settings
 	$(call decoder_hash,eco,$(DECODER_ECO_INPUTS))
 
 $(DECODER_WORK)/eco.done: $(DECODER_HASH)/eco.sha
@@ -135,6 +136,7 @@ $(DECODER_WORK)/eco.done: $(DECODER_HASH)/eco.sha
 ifeq ($(DECODER_ECO),1)
 	ECO_IN=$(DECODER_RESULTS)/5_route_routed.odb ECO_OUT=$(DECODER_RESULTS)/5_route_eco.odb \
 	  ECO_THREADS=$(DECODER_CORES) ECO_HOLD_MARGIN=$(DECODER_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(DECODER_ECO_SETUP_MARGIN) \
+	  ECO_CLOCK_SLEW_LIMIT=$(DECODER_ECO_CLOCK_SLEW) \
 	  FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -no_splash -threads $(DECODER_CORES) flow/decoder/eco_timing.tcl \
 	  > $(DECODER_WORK)/logs/asap7/decoder/base/5_4_eco.log 2>&1 || { tail -20 $(DECODER_WORK)/logs/asap7/decoder/base/5_4_eco.log; exit 1; }

@@ -1,13 +1,14 @@
-# Timing ECO on the routed top: hold and setup repair with extracted
-# parasitics, legalization of the new and resized cells only, an incremental
+# Timing ECO on the routed top: clock nets split where their register clock
+# pins see too much slew, hold and setup repair with extracted parasitics, legalization of the new and resized cells only, an incremental
 # global route of the nets that changed, and a detailed route of the patched
 # netlist as a whole along the route stage's guides.
 #   ECO_IN       routed database (5_route.odb, with fill)
 #   ECO_OUT      database to write
 #   ECO_THREADS  threads for the router
 #   ECO_HOLD_MARGIN, ECO_SETUP_MARGIN   repair margins in ps
+#   ECO_CLOCK_SLEW_LIMIT   clock pin slew in ps over which a clock net is split
 # openroad -exit -no_init flow/decoder/eco_timing.tcl
-foreach name {ECO_IN ECO_OUT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN} {
+foreach name {ECO_IN ECO_OUT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_SLEW_LIMIT} {
   if {![info exists ::env($name)]} {
     error "eco_timing: $name is not set"
   }
@@ -81,6 +82,12 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/decoder/global_route_pre.tcl
 global_route -start_incremental
+# clock nets whose register clock pins read more than the limit (in ps, at
+# the slow corner, which reads within 3% of the typical one where the wire
+# sets the slew) get a second driver (flow/decoder/clock_split.tcl); the
+# limit stands under sign-off's 60 ps at TT
+source flow/decoder/clock_split.tcl
+puts "eco_timing: [clock_split $::env(ECO_CLOCK_SLEW_LIMIT) 4] clock nets split"
 
 # slew and capacitance with extracted wires: sign-off read 1,534 pins over
 # the 320 ps slew limit on K40c, where the last repair of design had used

@@ -1,0 +1,146 @@
+# Clock nets whose register clock pins see too much slew are split in two: a
+# copy of the net's driver (same master, every input on the same net) takes
+# the half of those pins that lies farther from it and is placed at their
+# centroid, and the driver moves to the centroid of the other half; the
+# net's other loads stay. The
+# copy is clocked as the driver is, so the split adds no stage to either
+# half. Timing must be loaded with wires on the nets (extracted or
+# estimated); the caller legalizes the new and moved cells (left PLACED) and
+# routes the changed nets.
+#
+# On K40e the tree's level-3 hclk buffer drove 7 registers over 77 um and
+# the shadow registers' leaves ran 120 um along the spine: sign-off read up
+# to 115 ps of slew at their clock pins at TT, where the limit is 60 ps.
+# The slew of such a net comes from its wire, and the slow corner read within
+# 3% of the typical one on the same estimate.
+
+# the clock pins of registers, clock gates and macros on a net: the pins
+# whose slew sign-off holds to the limit (the tree's own buffers and dummy
+# loads are not among them)
+proc clock_split_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# the worst slew of those pins, in ps, at the loaded corners
+proc clock_split_worst_slew {net} {
+  set worst 0
+  foreach iterm [clock_split_sinks $net] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc clock_split_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# splits every clock net whose worst sink slew exceeds limit_ps and that has
+# at least min_sinks sinks; returns the number of nets split
+proc clock_split {limit_ps min_sinks} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set sinks [clock_split_sinks $net]
+    if {$driver eq "" || [llength $sinks] < $min_sinks} continue
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} continue
+    set slew [clock_split_worst_slew $net]
+    if {$slew > $limit_ps} {
+      lappend candidates [list $net $driver $sinks $slew]
+    }
+  }
+  set count 0
+  foreach candidate $candidates {
+    lassign $candidate net driver sinks slew
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    # split across the longer side of the sinks' box, at the median
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach iterm $sinks x $xs y $ys {
+      lappend keyed [list [expr {$span_x >= $span_y ? $x : $y}] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
+    set high [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
+    set driver_box [$inst getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    lassign [clock_split_centre $low] low_x low_y
+    lassign [clock_split_centre $high] high_x high_y
+    if {abs($low_x - $driver_x) + abs($low_y - $driver_y) > abs($high_x - $driver_x) + abs($high_y - $driver_y)} {
+      set moved $low
+      set centre [list $low_x $low_y]
+      set kept_centre [list $high_x $high_y]
+    } else {
+      set moved $high
+      set centre [list $high_x $high_y]
+      set kept_centre [list $low_x $low_y]
+    }
+    incr count
+    set copy [odb::dbInst_create $block $master clksplit_buf_$count]
+    set copy_net [odb::dbNet_create $block clksplit_net_$count]
+    $copy_net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign $centre x y
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $copy
+    }
+    # the driver moves to the centroid of the half that it keeps: a driver
+    # off to one side of its sinks (on K40e the hclk buffer stood 10 um east
+    # of its easternmost register) would leave that half a long wire too
+    lassign $kept_centre kept_x kept_y
+    $inst setLocation [expr {$kept_x - [$master getWidth] / 2}] [expr {$kept_y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    puts "clock_split: [$net getName] ([format %.1f $slew] ps, [llength $sinks] sinks, driver [$inst getName] [$master getName]): [llength $moved] sinks to [$copy getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  }
+  return $count
+}
