@@ -138,8 +138,8 @@ proc clock_split {limit_ps min_sinks} {
     # off to one side of its sinks (on K40e the hclk buffer stood 10 um east
     # of its easternmost register) would leave that half a long wire too
     lassign $kept_centre kept_x kept_y
-    $inst setLocation [expr {$kept_x - [$master getWidth] / 2}] [expr {$kept_y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$kept_x - [$master getWidth] / 2}] [expr {$kept_y - [$master getHeight] / 2}]
     puts "clock_split: [$net getName] ([format %.1f $slew] ps, [llength $sinks] sinks, driver [$inst getName] [$master getName]): [llength $moved] sinks to [$copy getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
   }
   return $count

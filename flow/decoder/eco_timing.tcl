@@ -31,8 +31,18 @@ source $platform/setRC.tcl
 set_thread_count $::env(ECO_THREADS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# extract_parasitics keeps the result in the extractor: the timer reads it
+# only from a SPEF, once for each corner (an earlier version of this script
+# timed and repaired with no wire at all, 0 fF of wire on every net, and
+# printed worst setup +329 ps and hold -53.6 ps on K40e's route, against
+# sign-off's +18.9 and -10.5)
 proc eco_extract {} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef $::env(ECO_OUT).spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 proc eco_report {label} {
   puts "eco_timing $label, both corners:"
