@@ -282,9 +282,9 @@ area. A dash marks a figure that the stage does not give.
      -
    * - K40d timing ECO (``clock_clusters_grt_repair``)
      - timing ECO; the machine was replaced during its final stage
-     - +290.44 (ECO session)
+     - +290.44 (ECO session, timed without wires)
      - 0
-     - +10.01 (ECO session)
+     - +10.01 (ECO session, timed without wires)
      - 0 (GRT-0115 warning)
      - 0 router markers
      -

@@ -125,6 +125,16 @@ router at 18 GB) after the placement check, which failed as before
 Timing ECO (K40d)
 -----------------
 
+.. note::
+
+   Correction, found on K40e's route (``notch_clock_tree``): the ECO's
+   session timed without wires. ``extract_parasitics`` keeps its result in
+   the extractor, and the script never read it back as SPEF, so every net
+   had 0 fF of wire; the setup +329.0 ps and hold -53.56 ps before the
+   repair, and the figures after it, are those of a netlist without wires,
+   not of the extracted route. On K40e's route the corrected script reads
+   +18.93 and -10.55 ps, sign-off's own figures.
+
 ``make top-eco`` (12 threads, about 72 minutes) on the routed database.
 Before the repair its session read setup +329.0 ps and hold -53.56 ps on
 1,309 endpoints (both corners loaded, margins of 10 ps for hold and 5 ps

@@ -53,6 +53,16 @@ clock paths is shorter in the routed tree.
 Timing ECO
 ----------
 
+.. note::
+
+   Correction, found on K40e's route (``notch_clock_tree``): the ECO's
+   session timed without wires. ``extract_parasitics`` keeps its result in
+   the extractor, and the script never read it back as SPEF, so every net
+   had 0 fF of wire; the setup +329.0 ps and hold -53.56 ps before the
+   repair, and the figures after it, are those of a netlist without wires,
+   not of the extracted route. On K40e's route the corrected script reads
+   +18.93 and -10.55 ps, sign-off's own figures.
+
 ``make top-eco`` (``flow/decoder/eco_timing.tcl``) on the routed database:
 
 - ``repair_timing -hold`` with a 10 ps margin took the worst endpoint from
