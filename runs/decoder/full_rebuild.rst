@@ -112,6 +112,26 @@ the collar cells in the rows left included, and wrote ``3_place.odb``; its
 report reads worst slack -651.5 ps with ideal clocks against K40e's -640.4
 ps at the same stage (both before the tree and its port budgets).
 
+drc on K40e
+-----------
+
+``signoff run signoff/decoder.toml --only drc --out
+build/signoff_k40e_drc/decoder`` on K40e's final GDS and database, run in
+the next session beside K40f's detailed route (niced; 2 h 42 min):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 9720 s
+           fail pending/*: nothing fails under the pending row decoder:drc: remove the row
+           note: the deck ran on 296 of the die's 1480 windows; --seed draws others
+           note: 276751 markers lie in 20 rules that stock blocks break too, and are not judged
+
+The GDS holds every wire, via and pin of the database, and the deck finds
+no marker outside the rules that stock blocks break (``drc_violations``
+0). K40c's 38,037 M2 enclosures of V1 and its corner and spacing markers
+came with its ECO, whose database had lost the router's patches; the route
+without an ECO is clean on the same windows. The pending row goes.
+
 Project checks on K40e
 ----------------------
 
