@@ -144,3 +144,56 @@ proc clock_split {limit_ps min_sinks} {
   }
   return $count
 }
+
+# Registers that the tree hung on a net of its own upper levels, beside the
+# buffers of the level below, are clocked a buffer earlier than the rest: on
+# K40f the port register u_pair_collect/u_fifo/store_q[10][8] sat on
+# clknet_4_12__leaf_clk_regs with eight leaf buffers and arrived 95 ps before
+# the port registers' mean at SS (limit 62.5 ps). Each such register moves to
+# the output net of the nearest leaf buffer on the same net, one that itself
+# drives registers. Returns the number of registers moved.
+proc clock_releaf {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      } elseif {[string match clkbuf_* [$inst getName]]} {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+            lappend leaves $inst
+            break
+          }
+        }
+      }
+    }
+    if {![llength $registers] || ![llength $leaves]} continue
+    foreach iterm $registers {
+      set box [[$iterm getInst] getBBox]
+      set best ""
+      foreach leaf $leaves {
+        set leaf_box [$leaf getBBox]
+        set distance [expr {abs([$leaf_box xMin] - [$box xMin]) + abs([$leaf_box yMin] - [$box yMin])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $leaf]
+        }
+      }
+      set leaf [lindex $best 1]
+      set leaf_net [[$leaf findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr moved
+      puts "clock_releaf: [[$iterm getInst] getName] from [$net getName] to [$leaf_net getName] ([ord::dbu_to_microns [lindex $best 0]] um)"
+    }
+  }
+  return $moved
+}

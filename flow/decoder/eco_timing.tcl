@@ -1,5 +1,5 @@
-# Timing ECO on the routed top: clock nets split where their register clock
-# pins see too much slew, hold and setup repair with extracted parasitics, legalization of the new and resized cells only, an incremental
+# Timing ECO on the routed top: registers on upper clock tree levels moved to
+# a leaf, clock nets split where their register clock pins see too much slew, hold and setup repair with extracted parasitics, legalization of the new and resized cells only, an incremental
 # global route of the nets that changed, and a detailed route of the patched
 # netlist as a whole along the route stage's guides.
 #   ECO_IN       routed database (5_route.odb, with fill)
@@ -97,6 +97,7 @@ global_route -start_incremental
 # sets the slew) get a second driver (flow/decoder/clock_split.tcl); the
 # limit stands under sign-off's 60 ps at TT
 source flow/decoder/clock_split.tcl
+puts "eco_timing: [clock_releaf] registers moved from upper tree levels to a leaf"
 puts "eco_timing: [clock_split $::env(ECO_CLOCK_SLEW_LIMIT) 4] clock nets split"
 
 # slew and capacitance with extracted wires: sign-off read 1,534 pins over
