@@ -74,3 +74,95 @@ No overflow; 712,341 um (K40e: 740,500). The stage's repair of design found
 (worst -6.6 ps) and mended them, and 342 hold endpoints under the 10 ps
 margin, for 184 hold buffers (K40e: 163). Worst setup at the stage's end:
 +47.31 ps.
+
+Detailed route
+--------------
+
+``make top-route`` (14 threads; 2 h 27 min, beside a niced drc run of
+K40e for most of it; peak 19.9 GB). Markers pass by pass, and the result:
+
+.. code-block:: text
+
+   16,746   1,859   1,264   42   4   1   1   0          607,365 um, 561,045 vias
+   (K40e: 17,443   2,231   1,296   50   0              636,953 um, 577,693 vias)
+
+Final stage
+-----------
+
+``make top-final DECODER_ECO=0`` (the timing ECO left out for time, as on
+K40e): worst setup +38.73 ps (K40e: +18.93), TNS 0; the flow's own drop
+analysis, over its own sources, 1.33% on VDD and 1.30% on VSS.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/decoder.toml --record --out build/signoff/decoder``
+on the final database (all cores; the checks below had reported after 46
+minutes, drc the last):
+
+.. code-block:: text
+
+   PASS  lock size design structure bench equiv crossings coverage gatesim
+         power parasitics corners grid rtl mutants exceptions constrained
+         sdc ir lvs
+   OPEN  slack       hold/MODE/FF: -13.635 ps in func and shift (38 of
+                     16,790 endpoints, worst u_cfg_shadow/shadow_spatial[0]
+                     to g_memory[0].u_sram wd_in[32]); -6.593 ps in mbist
+                     (25, g_cluster[0].u_mbist_slice/mb_cmd_out[1] to
+                     g_memory[3].u_sram we_in). Setup passes everywhere.
+   OPEN  electrical  slew/MODE/SS: 8 pins over 320 ps, worst 364.4 ps at
+                     u_ahb_regs/g_cal[36].value[8] SI (K40e: 224, 406.9 ps);
+                     none at TT or FF
+   OPEN  clocks      slew/MODE/TT: 123.25 ps at u_ahb_regs/hresp, 17 of
+                     8,618 pins (K40e: 174.75 ps, 340); port_skew/func and
+                     mbist at SS and TT: 95.5 and 71.7 ps (limit 62.5) at
+                     u_pair_collect/u_fifo/store_q[10][8]
+   OPEN  placement, macros   the tool items (bounding boxes of the tiles)
+   FAIL  routing     only pending/*: the row of K40e's supply shorts is
+                     stale; the router's rules, opens, shorts and inside pass
+   PASS  ir          1.43% on VDD, 1.50% on VSS at the bumps
+
+The rail fix removed the 24 supply shorts, and the collar leaves and SRAM
+buffers took the clock slew at the collar registers under the limit: no
+collar register is among the 17 pins. What is left:
+
+- Clock slew on two spine nets. ``clknet_3_4_0_hclk_regs`` is a level-3
+  buffer of the hclk tree that drives 9 registers over 72 um, all west of
+  it; the clock slew probe on the global route database put 8 of them and
+  7 registers of ``clknet_leaf_38_u_cfg_shadow/shadow_clk`` over the limit.
+- Port skew: ``store_q[10][8]`` hangs on ``clknet_4_12__leaf_clk_regs``,
+  the net that drives eight leaf buffers, so it is clocked a buffer early.
+  K40e's tree had no such register on a port path.
+- Hold at FF and the 8 slew pins at SS: the route's result before the
+  timing ECO.
+
+The timing ECO timed without wires
+----------------------------------
+
+Run in pieces on K40e's and K40f's routed databases to try the clock
+edits before an ECO, ``flow/decoder/eco_timing.tcl`` printed worst setup
++329.0 ps and hold -53.56 ps on K40e's route, where sign-off reads +18.93
+and -10.548 ps, and ``report_net`` gave every net 0 fF of wire:
+``extract_parasitics`` keeps its result in the extractor, and the timer
+reads extracted wires only from a SPEF. The script now writes the
+extraction as SPEF and reads it for each corner; it then printed +18.93
+and -10.55 ps on K40e's route and +38.73 and -13.63 ps on K40f's, equal to
+the final report and sign-off. K40c's and K40d's ECO figures (hold +10.0
+ps in their sessions) are therefore those of a netlist without wires; their
+records carry a correction.
+
+With that fixed, the ECO's first steps on K40f's route (commit a736251 and
+the releaf step of the next commit), stopped before the repair:
+
+.. code-block:: text
+
+   clock_releaf: u_pair_collect/u_fifo/store_q[10][8] from clknet_4_12__leaf_clk_regs to clknet_leaf_103_clk_regs (6.75 um)
+   eco_timing: 1 registers moved from upper tree levels to a leaf
+   clock_split: clknet_3_4_0_hclk_regs (128.1 ps, 9 sinks, ...): 4 sinks to clksplit_buf_10
+   clock_split: clknet_leaf_38_u_cfg_shadow/shadow_clk (69.1 ps, 24 sinks, ...): 12 sinks to clksplit_buf_8
+   ... 35 nets in all over 50 ps at SS, most of them leaves of the
+   calibration registers' gated clocks (50 to 94 ps)
+
+The whole ECO (repair of design and hold on extracted wires, a detailed
+route of the patched netlist, about two hours and a half here) has not run
+on K40f.
