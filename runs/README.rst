@@ -297,10 +297,10 @@ area. A dash marks a figure that the stage does not give.
      - 0 router markers; 24 supply shorts over the SRAMs
      - 7,108.5
    * - K40f, collar clock leaves in the notch strips, SRAM clock buffers, repair margin 20%, rail fix; final without the ECO (``notch_clock_tree``)
-     - whole sign-off run: slack (hold at FF), electrical (8 pins at SS), clocks (slew on two spine nets, one port register) open; routing clean (stale pending row); placement and macros as tool items
+     - whole sign-off run: slack (hold at FF), electrical (8 pins at SS), clocks (slew on two spine nets, one port register) open; routing and drc clean (routing failed only on its stale pending row); placement and macros as tool items
      - +38.73
      - 0
      - +17.2 / -13.6
      - 0
-     - 0 router markers
-     -
+     - 0 router markers; drc clean outside the stock rules
+     - 7,010.1

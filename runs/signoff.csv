@@ -2,19 +2,19 @@ name,figure,value
 decoder,bench_accept_cycles,24
 decoder,bench_round_cycles,147
 decoder,bench_weight_latency_cycles,12
-decoder,cell_area_um2,7023.49
+decoder,cell_area_um2,7010.06
 decoder,core_area_um2,137075
 decoder,die_area_um2,139064
 decoder,excepted_endpoints,12738
 decoder,exceptions,15
-decoder,hold_slack_ns,-0.321418
+decoder,hold_slack_ns,-0.013635
 decoder,max_delays_ns,1.25
 decoder,period_ns,1.25
-decoder,power_mw,87.4806
-decoder,setup_slack_ns,-0.428056
+decoder,power_mw,87.4112
+decoder,setup_slack_ns,0.03873
 decoder,synth_cells,45460
 decoder,timed_endpoints,55686
-decoder,wire_length_um,654941
+decoder,wire_length_um,607365
 decoder_tile,bench_accept_cycles,24
 decoder_tile,bench_round_cycles,147
 decoder_tile,bench_weight_latency_cycles,12

@@ -97,8 +97,8 @@ Whole sign-off run
 ------------------
 
 ``signoff run signoff/decoder.toml --record --out build/signoff/decoder``
-on the final database (all cores; the checks below had reported after 46
-minutes, drc the last):
+on the final database (all cores; 46 minutes to the routing check, drc the
+last at 60 minutes):
 
 .. code-block:: text
 
@@ -121,6 +121,13 @@ minutes, drc the last):
    FAIL  routing     only pending/*: the row of K40e's supply shorts is
                      stale; the router's rules, opens, shorts and inside pass
    PASS  ir          1.43% on VDD, 1.50% on VSS at the bumps
+   PASS  drc         3 of 3 items, 3608 s: no marker outside the 20 rules
+                     that stock blocks break (275,182 there), 296 of 1,480
+                     windows
+   SIGNOFF FAIL decoder (not signed off): 23 passed; failed: routing; open:
+   placement, macros, slack, clocks, electrical
+   figures: cell_area_um2=7010.1 wire_length_um=6.0737e+05 power_mw=87.411
+   setup_slack_ns=0.03873 hold_slack_ns=-0.013635 timed_endpoints=55686
 
 The rail fix removed the 24 supply shorts, and the collar leaves and SRAM
 buffers took the clock slew at the collar registers under the limit: no

@@ -25,39 +25,48 @@ checks passed, the rest not applicable), with the figures of its run at
 commit 24ce04a; only the power figure moved, from 4.67302 to 4.67289 mW
 (runs/decoder/full_rebuild.rst).
 
-The top `decoder` was rebuilt from a clean build folder as run K40e (flow
-at commit 5997bc1; runs/decoder/full_rebuild.rst): die 731.61 x 190.08 um,
-40 um spine, clock-tree macro clusters of at most 20 um, design and timing
-repair at global route (no overflow), detailed route with no marker. For
+The top `decoder` was last built as run K40f (flow at commit 74b4488;
+runs/decoder/notch_clock_tree.rst): die 731.61 x
+190.08 um, 40 um spine, the collar rows' supply rails ended at the nearest
+SRAM, the collar clock leaves legalized in their notch strips, each SRAM's
+clock pin on a buffer of its own, design repair at 20% margin after the
+tree and at global route (no overflow), detailed route with no marker. For
 time, the route's result went through the final stage without the timing
-ECO (`make top-final DECODER_ECO=0`), and sign-off ran the layout, timing
-and lvs groups only (`--only layout,timing,lvs`). Against K40c's whole run
-(runs/decoder/route_eco_signoff.rst):
+ECO (`make top-final DECODER_ECO=0`). Its whole sign-off run
+(`signoff run signoff/decoder.toml --record`; 23 checks pass, power 87.41
+mW, cell area 7,010.1 um2, setup +38.73 ps), against K40e's:
 
-- setup passes in every mode at every corner (K40c: -393.5 ps at SS);
-- hold misses by 10.5 ps at FF (21 endpoints, SRAM 0 write data and input
-  ports) and by 0.018 ps at TT: the timing ECO, which mended hold on the
-  same route to +10.0 ps in its own session (run K40d), was not run;
-- electrical: 224 pins over the 320 ps slew limit at SS, worst 407 ps
-  (K40c: 1,534, worst 2.28 ns);
-- clocks: port register skew passes (K40c: 137 ps); clock slew at TT is
-  175 ps at the collar registers in the notches (limit 60);
-- lvs passes (K40c: six wires missing from the GDS);
-- routing: the router's rules hold, but the check reports 24 shorts of VSS
-  to the SRAMs' M2 obstructions: the collar rows' M2 rails ran on over the
-  SRAMs and tiles further along their tile row (a floorplan script error
-  since commit c097060, K40c included). The script is fixed at commit
-  a234f7a (no M2 supply shape over an SRAM at the floorplan; 75 more
-  collar rows removed for want of a strap), not yet taken to routing, so
-  `make signoff` at that commit builds a run newer than K40e;
+- setup passes in every mode at every corner; hold misses at FF by
+  13.6 ps in func and shift (38 endpoints, the worst into SRAM 0's write
+  data) and by 6.6 ps in mbist (K40e: 10.5 ps, 21 endpoints);
+- electrical: 8 pins over the 320 ps slew limit at SS, worst 364 ps
+  (K40e: 224, worst 407 ps);
+- clocks: clock slew at TT is 123 ps at 17 of 8,618 pins, on two spine
+  nets (the hclk level-3 buffer's 9 registers over 72 um, and a shadow
+  register leaf); K40e: 175 ps at 340 pins in the notches. One port
+  register, u_pair_collect/u_fifo/store_q[10][8], hangs on a level-4
+  clock net beside eight leaf buffers and arrives 95 ps before the port
+  registers' mean at SS (limit 62.5 ps);
+- lvs, ir, power, grid, sdc, constrained, exceptions and every function
+  and logic check pass, and so does routing (no marker, open or short; its
+  pending row of K40e's supply shorts was stale); drc passes (no marker
+  outside the rules that stock blocks break, 296 of 1,480 windows; K40e's
+  route passes too, so K40c's markers came with its ECO)
 - placement and macros: the sign-off command compares bounding boxes, so
   the instances in the tiles' notches fail; these are tool items, and the
-  project's own floorplan check shows nothing over a tile's L;
-- drc was not rerun (K40c's run stands in signoff/pending).
+  project's own floorplan check shows nothing over a tile's L.
 
-The static IR drop of the top, fed at the bumps, is 1.43% on VDD and 1.50%
-on VSS in K40e's run, as in K40c's, under the 1.8% limit. Every open item stands in
-signoff/pending.
+The timing ECO that these misses wait for (`make top-eco`) timed without
+wires until commit a736251: `extract_parasitics` keeps its result in the
+extractor, and the script never read it back, so K40c's and K40d's ECO
+figures are those of a netlist with no wire. It now reads the extraction as
+SPEF for each corner (on K40e's route: setup +18.93 ps and hold -10.55 ps,
+sign-off's own figures), moves registers off the tree's upper levels onto
+a leaf, and splits clock nets whose register clock pins read over 50 ps.
+It has not yet run on K40f: on this machine it takes over two hours.
+
+The static IR drop of the top, fed at the bumps, stays under the 1.8%
+limit: 1.43% on VDD and 1.50% on VSS in K40f's run, as in K40e's. Every open item stands in signoff/pending.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
@@ -89,7 +98,12 @@ Known weaknesses, beside the open items in signoff/pending:
   router routes every net again, so the ECO routes the whole netlist in
   detail, along the route stage's guides for every net it did not change
   (the clock wires keep their topology). On the present machine that is
-  over two hours, which is why K40e was signed off without it.
+  over two hours, which is why K40e and K40f were signed off without it.
+- The tiles' clock pins take 70 to 139 ps of clock slew at TT (K40e's
+  extraction): the tree's macro leaves each drive two tiles' pins over a
+  channel. Sign-off's clock slew check does not count a hardened block's
+  clock pin, and the tile's timing views index their arcs by output load
+  only, so that slew does not enter the top's timing either.
 - The global router gives no capacity over a tile on any layer, M7
   included, so every signal between the south edge and the spine uses a
   channel or a die end. Why M7 is closed there was not found.
@@ -103,21 +117,22 @@ Known weaknesses, beside the open items in signoff/pending:
   (runs/decoder/clock_clusters_grt_repair.rst).
 - The scan shift through all 40 chains, the four-state reset check and the
   MBIST simulation (good SRAMs, and a stuck cell found in SRAM 5) pass on
-  the final netlists of both levels (K40e's top, `make checks`).
+  the final netlists of both levels (K40e's top, `make checks`; not rerun
+  on K40f, whose final netlist differs from K40e's by its clock tree and
+  repairs).
 
 The tile's figures come from its sign-off run on the rebuild with the flow
 at commit 5997bc1 (the same as at commit 24ce04a); the top's final database
-and its sign-off run of layout, timing and lvs from run K40e with the flow
-at commit 5997bc1, without the timing ECO; the top's drc, the project checks
-marked K40c, and the function figures of the top from run K40c (flow at
-commit c097060, ECO at 52fc29e) and commit d511d61.
+and its whole sign-off run from run K40f with the flow at commit 74b4488,
+without the timing ECO; the project checks marked K40e from K40e (flow at
+commit 5997bc1); the function figures of the top from commit d511d61.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top met in every mode (K40e, no slack item fails for setup) | tile sign-off; top K40e sign-off of layout, timing and lvs, runs/decoder/full_rebuild.rst |
-| hold at FF | 0 ps | tile +17.0 ps; top -10.5 ps (-0.018 ps at TT), before the timing ECO | tile sign-off; top K40e, runs/decoder/full_rebuild.rst |
+| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top met in every mode (K40f, no slack item fails for setup; final report +38.73 ps) | tile sign-off; top K40f whole sign-off run, runs/decoder/notch_clock_tree.rst |
+| hold at FF | 0 ps | tile +17.0 ps; top -13.6 ps (func and shift; -6.6 ps mbist), before the timing ECO | tile sign-off; top K40f, runs/decoder/notch_clock_tree.rst |
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
@@ -125,12 +140,12 @@ commit c097060, ECO at 52fc29e) and commit d511d61.
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
-| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.29% (4.67 mW); top 1.43% VDD, 1.50% VSS (K40e; K40c at 87.5 mW); at the tiles' pins with their own drop at most 1.23% (K40c) | tile sign-off; top K40e sign-off; runs/decoder/ir |
+| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.29% (4.67 mW); top 1.43% VDD, 1.50% VSS (K40f and K40e; K40c at 87.5 mW); at the tiles' pins with their own drop at most 1.23% (K40c) | tile sign-off; top K40f sign-off; runs/decoder/ir |
 | tile cells | about 26,000 | 46,037 | first synthesis |
 | top's own cells | about 16,000 | about 45,460 | synthesis of this session |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` (tile at 24ce04a, top at d511d61) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL (K40c whole run); K40e's run of layout, timing and lvs: slack, electrical and clocks open | build/signoff/NAME/report.json, runs/decoder/full_rebuild.rst |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top not passed: K40f's whole run has slack (hold at FF), electrical (8 pins at SS) and clocks open, placement and macros as tool items | build/signoff/NAME/report.json, runs/decoder/notch_clock_tree.rst |
 
 ## Building and testing
 
