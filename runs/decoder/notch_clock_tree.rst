@@ -170,6 +170,20 @@ the releaf step of the next commit), stopped before the repair:
    ... 35 nets in all over 50 ps at SS, most of them leaves of the
    calibration registers' gated clocks (50 to 94 ps)
 
-The whole ECO (repair of design and hold on extracted wires, a detailed
-route of the patched netlist, about two hours and a half here) has not run
-on K40f.
+``make top-eco`` on K40f (14 threads) was then started and stopped in its
+detailed route, which would have ended past the session's time. Before
+the route its log read:
+
+.. code-block:: text
+
+   eco_timing before, both corners:   worst slack max 38.73   min -13.63
+   eco_timing: 1 registers moved from upper tree levels to a leaf
+   eco_timing: 41 clock nets split
+   RSZ-0034 Found 72 slew violations.      RSZ-0038 Inserted 82 buffers in 67 nets.
+   RSZ-0046 Found 305 endpoints with hold violations.   RSZ-0032 Inserted 408 hold buffers.
+   worst slack min 10.01
+   eco_timing: 538 new or resized cells
+
+The hold figure after the repair counts the new clock nets and buffers
+without wires (their nets are not in the SPEF); only an extraction after
+the ECO's route tells. No ECO database of K40f exists.
