@@ -48,8 +48,9 @@ mW, cell area 7,010.1 um2, setup +38.73 ps), against K40e's:
   clock net beside eight leaf buffers and arrives 95 ps before the port
   registers' mean at SS (limit 62.5 ps);
 - lvs, ir, power, grid, sdc, constrained, exceptions and every function
-  and logic check pass, and so does routing (no marker, open or short; its
-  pending row of K40e's supply shorts was stale); drc passes (no marker
+  and logic check pass; routing finds no marker, open or short (the check
+  printed FAIL only because its pending row of K40e's supply shorts was
+  stale; the row is gone); drc passes (no marker
   outside the rules that stock blocks break, 296 of 1,480 windows; K40e's
   route passes too, so K40c's markers came with its ECO)
 - placement and macros: the sign-off command compares bounding boxes, so
