@@ -11,7 +11,7 @@ parser.add_argument("--tile-x", type=float, nargs=4, default=[7.992, 189.864, 37
 parser.add_argument("--lower-y", type=float, default=6.48)
 parser.add_argument("--upper-y", type=float, default=105.84)
 parser.add_argument("--tile-size", type=float, nargs=2, default=[169.992, 68.04])
-parser.add_argument("--notch", type=float, nargs=2, default=[24.0, 46.0])
+parser.add_argument("--notch", type=float, nargs=2, default=[24.0, 46.08])
 args = parser.parse_args()
 
 width, height = args.tile_size

@@ -29,7 +29,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 export DIE_AREA = 0 0 169.992 68.04
 export CORE_AREA = 1.08 1.08 168.912 66.96
 export NOTCH_WIDTH = 24.0
-export NOTCH_HEIGHT = 46.0
+# the notch is 80 nm taller than the 46 um of the first floorplan: the
+# 42 um SRAM with its 2 um halo above and below filled 46 um exactly, and the
+# top moves the SRAM by up to half an M4 track pitch (24 nm) to put its pins
+# on the tracks, which left 1.984 um of halo on one side. The rows stay as
+# they were: the first row over the notch's 1.08 um margin starts at 47.25 um.
+export NOTCH_HEIGHT = 46.08
 export FOOTPRINT_TCL = flow/decoder_tile/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/decoder_tile/scan_swap.tcl
 export IO_CONSTRAINTS = flow/decoder_tile/pins.tcl
