@@ -39,7 +39,7 @@ DECODER_PLACE_INPUTS = $(DECODER_RESULTS)/2_floorplan.odb $(call decoder_setting
 
 DECODER_CTS_INPUTS = $(DECODER_RESULTS)/3_place.odb $(call decoder_settings,cts) flow/decoder/cts_pre.tcl \
   flow/decoder/post_cts.tcl flow/decoder/notch_cells.tcl flow/decoder/floorplan_util.tcl flow/decoder/flow.sdc \
-  flow/decoder/scan_restitch.tcl \
+  flow/decoder/scan_restitch.tcl flow/decoder/clock_split.tcl \
   constraints/decoder/func.sdc
 DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route) flow/decoder/route_fill.tcl flow/decoder/fill_util.tcl \
   flow/decoder/global_route_pre.tcl flow/decoder/global_route_stage.tcl

@@ -126,6 +126,11 @@ export HOLD_SLACK_MARGIN = 10
 # the repairs had seen only as estimates, left 224 pins over the 320 ps
 # limit at SS (worst 407 ps)
 export DECODER_REPAIR_MARGIN = 20
+# clock nets split after the tree above this slew at SS, in ps, and hold
+# margin added at the SRAM clock pins for the repairs before routing
+# (flow/decoder/post_cts.tcl)
+export DECODER_CLOCK_SPLIT_SLEW = 50
+export DECODER_SRAM_HOLD_MARGIN = 25
 # the stage drops the placement variables, and its legalization after repair
 # needs the same reach
 export DECODER_LEGALIZE_ARGS := $(DETAIL_PLACEMENT_ARGS)

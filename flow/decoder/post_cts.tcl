@@ -115,8 +115,36 @@ source $::env(DECODER_SDC)
 # from the core clock's mean arrival to 9,000 enables over the die and into
 # the fabric flops, is no path of any mode and would take the repair's effort
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+# flow margin, in no sign-off mode: the repairs before routing read the
+# SRAM clock pin's wire short. Each SRAM's clock buffer stands in its notch
+# strip, up to 110 um from the level-4 buffer that drives it; on K40f's route
+# that wire took 75 ps at FF, and sign-off read hold -13.6 ps at FF into
+# SRAM 0's write data where the global-route repair had left every endpoint
+# at +10 ps or more. The repairs here and at global route (which reads this
+# stage's constraints) see DECODER_SRAM_HOLD_MARGIN ps more hold uncertainty
+# at the SRAMs' clock pins; the timing ECO, which times extracted wires,
+# reads the flow constraints without it.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+if {[llength $sram_clock_pins] != [llength [insts_of_master fakeram_256x64]]} {
+  error "post_cts: [llength $sram_clock_pins] SRAM clock pins found for [llength [insts_of_master fakeram_256x64]] SRAMs"
+}
+set_clock_uncertainty -hold [expr {10 + $::env(DECODER_SRAM_HOLD_MARGIN)}] $sram_clock_pins
+
 # the SRAM clock pins and the scan order changed the netlist since the last
 # estimate
+estimate_parasitics -placement
+
+# As the timing ECO does with extracted wires (flow/decoder/clock_split.tcl),
+# registers that the tree hung on its upper levels move to the nearest leaf,
+# and clock nets whose register clock pins read more than
+# DECODER_CLOCK_SPLIT_SLEW ps on this estimate get a second driver. On K40f's
+# tree this estimate put 125 register and tile clock pins over 50 ps at SS on
+# 23 nets (flow/decoder/clock_slew_probe.tcl), among them the two nets on
+# which sign-off read 123 ps at TT (limit 60) and the level-4 net that
+# clocked a port register a buffer early; the ECO on its route split 41 nets.
+source flow/decoder/clock_split.tcl
+puts "post_cts: [clock_releaf] registers moved from upper tree levels to a leaf"
+puts "post_cts: [clock_split $::env(DECODER_CLOCK_SPLIT_SLEW) 4] clock nets split"
 estimate_parasitics -placement
 # the scan hops that the restitch made were never buffered: on K40c hops of
 # 100 to 140 um between the fabric calibration registers reached 2.28 ns of
