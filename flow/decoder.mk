@@ -46,7 +46,7 @@ DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,rout
 DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) flow/decoder/final_report_pre.tcl \
   $(wildcard build/decoder_tile/results/6_final.gds)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final decoder-force
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-vt-hold top-final decoder-force
 decoder-force:
 
 $(DECODER_TECH_LEF): $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -116,7 +116,7 @@ top-route: $(DECODER_WORK)/route.done
 # timing ECO on the routed database (flow/decoder/eco_timing.tcl): hold and
 # setup repair with extracted wires, the new and resized cells legalized and
 # their nets routed again; it reads the route's own result, kept as
-# 5_route_routed.odb, and writes 5_route.odb; DECODER_ECO = 0 passes the
+# 5_route_routed.odb, and writes 5_route_eco.odb; DECODER_ECO = 0 passes the
 # route's result through unchanged
 DECODER_ECO ?= 1
 DECODER_ECO_HOLD_MARGIN ?= 10
@@ -141,15 +141,55 @@ ifeq ($(DECODER_ECO),1)
 	  openroad -exit -no_init -no_splash -threads $(DECODER_CORES) flow/decoder/eco_timing.tcl \
 	  > $(DECODER_WORK)/logs/asap7/decoder/base/5_4_eco.log 2>&1 || { tail -20 $(DECODER_WORK)/logs/asap7/decoder/base/5_4_eco.log; exit 1; }
 	grep '^eco_timing' $(DECODER_WORK)/logs/asap7/decoder/base/5_4_eco.log
-	cp $(DECODER_RESULTS)/5_route_eco.odb $(DECODER_RESULTS)/5_route.odb
 else
-	cp $(DECODER_RESULTS)/5_route_routed.odb $(DECODER_RESULTS)/5_route.odb
+	cp $(DECODER_RESULTS)/5_route_routed.odb $(DECODER_RESULTS)/5_route_eco.odb
 endif
 	touch $@
 
 top-eco: $(DECODER_WORK)/eco.done
 
-$(DECODER_HASH)/final.sha: $(DECODER_WORK)/eco.done decoder-force
+# hold ECO by threshold-voltage swaps on the routed database
+# (flow/decoder/eco_vt_hold.tcl): no cell moves and no wire changes, so the
+# route of the timing ECO stands; it reads 5_route_eco.odb and writes
+# 5_route.odb in three sessions: the swaps are chosen, then applied to the
+# routed database read afresh, then judged (a setup miss fails the stage; the
+# hold that is left is printed). DECODER_VT_HOLD = 0 passes the database
+# through unchanged.
+DECODER_VT_HOLD ?= 1
+DECODER_VT_HOLD_MARGIN ?= 3
+DECODER_VT_SETUP_GUARD ?= 100
+DECODER_VT_ROUNDS ?= 6
+DECODER_VT_INPUTS = $(DECODER_RESULTS)/5_route_eco.odb $(DECODER_HASH)/vt_hold.settings flow/decoder/eco_vt_hold.tcl \
+  flow/decoder/fill_util.tcl flow/decoder/flow.sdc $(wildcard build/decoder_tile/abstract/decoder_tile_*.lib)
+
+$(DECODER_HASH)/vt_hold.sha: $(DECODER_WORK)/eco.done decoder-force
+	@mkdir -p $(DECODER_HASH)
+	@echo "vt hold $(DECODER_VT_HOLD) margin $(DECODER_VT_HOLD_MARGIN) guard $(DECODER_VT_SETUP_GUARD) rounds $(DECODER_VT_ROUNDS)" > $(DECODER_HASH)/vt_hold.settings
+	$(call decoder_hash,vt_hold,$(DECODER_VT_INPUTS))
+
+$(DECODER_WORK)/vt_hold.done: $(DECODER_HASH)/vt_hold.sha
+	rm -f $(DECODER_RESULTS)/5_route.odb $(DECODER_RESULTS)/5_route_vt*
+ifeq ($(DECODER_VT_HOLD),1)
+	for mode in plan apply check; do \
+	  in=$(DECODER_RESULTS)/5_route_eco.odb; out=$(DECODER_RESULTS)/5_route_vt_$$mode; \
+	  if [ $$mode = apply ]; then out=$(DECODER_RESULTS)/5_route_vt.odb; fi; \
+	  if [ $$mode = check ]; then in=$(DECODER_RESULTS)/5_route_vt.odb; fi; \
+	  VT_MODE=$$mode VT_IN=$$in VT_OUT=$$out VT_SWAPS=$(DECODER_RESULTS)/5_route_vt.swaps \
+	    VT_HOLD_MARGIN=$(DECODER_VT_HOLD_MARGIN) VT_SETUP_GUARD=$(DECODER_VT_SETUP_GUARD) VT_ROUNDS=$(DECODER_VT_ROUNDS) \
+	    FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -no_splash -threads $(DECODER_CORES) flow/decoder/eco_vt_hold.tcl \
+	    > $(DECODER_WORK)/logs/asap7/decoder/base/5_5_vt_$$mode.log 2>&1 || { tail -20 $(DECODER_WORK)/logs/asap7/decoder/base/5_5_vt_$$mode.log; exit 1; }; \
+	  grep '^eco_vt_hold' $(DECODER_WORK)/logs/asap7/decoder/base/5_5_vt_$$mode.log | grep -v ': round '; \
+	done
+	cp $(DECODER_RESULTS)/5_route_vt.odb $(DECODER_RESULTS)/5_route.odb
+else
+	cp $(DECODER_RESULTS)/5_route_eco.odb $(DECODER_RESULTS)/5_route.odb
+endif
+	touch $@
+
+top-vt-hold: $(DECODER_WORK)/vt_hold.done
+
+$(DECODER_HASH)/final.sha: $(DECODER_WORK)/vt_hold.done decoder-force
 	$(call decoder_section,final,sources|corners|final)
 	$(call decoder_hash,final,$(DECODER_FINAL_INPUTS))
 

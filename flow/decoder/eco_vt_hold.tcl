@@ -1,0 +1,233 @@
+# Hold ECO by threshold-voltage swaps on the routed top: no cell moves and no
+# wire changes. Each endpoint under the hold margin at either corner, with
+# extracted parasitics, gets the data-path cell nearest to it that is not yet
+# RVT swapped one flavour slower (SLVT to LVT, LVT to RVT), provided that the
+# setup slack through that cell stays above a guard; rounds repeat until no
+# endpoint is under the margin or no swap is left. The flavours of a cell
+# share its footprint and pins, so the route stands; the fill is placed again,
+# since the fill step matches each filler to its neighbours' implant.
+#
+# The timing ECO (flow/decoder/eco_timing.tcl) routes the whole netlist again
+# after its buffers, and that route moves hold by up to 18 ps: on K40f it left
+# +10.0 ps in its session before the route and -7.9 ps after it (13
+# endpoints, all at SRAM 3's and 0's inputs), which another buffer round
+# would only move again.
+# Three sessions, each from a database read afresh (the extraction drops the
+# detailed router's patches from the database in memory: a database written
+# after it lost 15 MB, and an earlier ECO that wrote one had 32,993
+# minimum-area misses on M2 at sign-off):
+#   VT_MODE=plan   extracts and times VT_IN, chooses the swaps and writes
+#                  them to VT_SWAPS ("instance master" a line)
+#   VT_MODE=apply  reads VT_IN, swaps the masters listed in VT_SWAPS, places
+#                  the fill again and writes VT_OUT; no timing, no extraction
+#   VT_MODE=check  extracts and times VT_IN; fails on a setup miss and
+#                  prints the hold that is left
+#   VT_IN            routed database
+#   VT_SWAPS         list of swaps
+#   VT_OUT           database to write (apply), SPEF prefix (plan, check)
+#   VT_HOLD_MARGIN   hold slack to reach, in ps
+#   VT_SETUP_GUARD   least setup slack through a cell to swap it, in ps
+#   VT_ROUNDS        rounds at the most
+# openroad -exit -no_init flow/decoder/eco_vt_hold.tcl
+foreach name {VT_MODE VT_IN VT_SWAPS VT_OUT VT_HOLD_MARGIN VT_SETUP_GUARD VT_ROUNDS FLOW_HOME} {
+  if {![info exists ::env($name)]} {
+    error "eco_vt_hold: $name is not set"
+  }
+}
+set mode $::env(VT_MODE)
+if {$mode ni {plan apply check}} {
+  error "eco_vt_hold: VT_MODE is $mode, not plan, apply or check"
+}
+
+if {$mode eq "apply"} {
+  read_db $::env(VT_IN)
+  set block [ord::get_db_block]
+  source flow/decoder/fill_util.tcl
+  set file [open $::env(VT_SWAPS)]
+  set swaps 0
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 2} {
+      error "eco_vt_hold: unparsed line in $::env(VT_SWAPS): $line"
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco_vt_hold: no instance $name or master $master_name"
+    }
+    if {![$inst swapMaster $master]} {
+      error "eco_vt_hold: $name cannot take $master_name"
+    }
+    incr swaps
+  }
+  close $file
+  # fill again, with the masters that the fill step used
+  set fill_masters {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match FILLER* $name]} {
+      lappend fill_masters $name
+      odb::dbInst_destroy $inst
+    }
+  }
+  set fill_masters [lsort -unique $fill_masters]
+  if {[llength $fill_masters] == 0} {
+    error "eco_vt_hold: the database has no fill"
+  }
+  decoder_fill $fill_masters
+  global_connect
+  write_db $::env(VT_OUT)
+  puts "eco_vt_hold: $swaps swaps applied, written to $::env(VT_OUT)"
+  exit
+}
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tile_dir build/decoder_tile/abstract
+define_corners slow fast
+foreach {corner kit tile} {slow SS slow fast FF fast} {
+  foreach lib [glob $platform/lib/NLDM/*_${kit}_nldm*.lib*] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $tile_dir/decoder_tile_$tile.lib
+}
+read_db $::env(VT_IN)
+set block [ord::get_db_block]
+
+# the timer reads the extraction only from a SPEF, once for each corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(VT_OUT).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(VT_OUT).spef
+}
+set ::clock_tree_built 1
+read_sdc flow/decoder/flow.sdc
+set_propagated_clock [all_clocks]
+# scan_en and test_mode stay free for hold, as in the flow after the tree
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# worst slack in ps (the timer keeps seconds)
+proc vt_worst {min_max} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+proc vt_report {label} {
+  puts "eco_vt_hold $label: worst setup [format %.2f [vt_worst max]] ps, worst hold [format %.2f [vt_worst min]] ps"
+}
+vt_report before
+
+# the check: after swaps the planning session's own setup figure cannot be
+# trusted (it printed -749 ps where a new session read +43.6 ps on the same
+# database), so the stage judges its result in a session of its own. A swap
+# must never cost setup; hold that is still short is left to sign-off, and
+# printed.
+if {$mode eq "check"} {
+  set setup [vt_worst max]
+  set hold [vt_worst min]
+  if {$hold < 0} {
+    puts "eco_vt_hold: worst hold [format %.2f $hold] ps left"
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+  }
+  if {$setup < 0} {
+    error "eco_vt_hold: worst setup [format %.2f $setup] ps"
+  }
+  exit
+}
+
+# the next slower flavour of a master, or "" where there is none: SLVT (SL)
+# is the fastest, then LVT (L), then RVT (R)
+proc vt_slower {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|R|L)$} [$master getName] -> base flavour]} {
+    return ""
+  }
+  set next [dict get {SL L L R R ""} $flavour]
+  if {$next eq ""} {
+    return ""
+  }
+  set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+  if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth] || [$slower getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $slower
+}
+
+set margin $::env(VT_HOLD_MARGIN)
+set guard $::env(VT_SETUP_GUARD)
+set swaps 0
+set chosen [dict create]
+for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} break
+  # a path end goes stale with the first swap, and with the first query of
+  # setup slack, which searches again (reading one then stops the timer), so
+  # each round first reads every path end: for each endpoint the data path's
+  # cells that can be swapped, nearest the endpoint first. The path's pins
+  # run from the endpoint back to the clock source; the walk stops at the
+  # launching register.
+  set paths {}
+  foreach path_end $ends {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    set drivers {}
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} break
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} break
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [list [get_full_name $pin] [$inst getName]]
+      }
+      # the launching register is the last candidate: a slower flavour
+      # delays its output to every path that it starts
+      if {[$master isSequential]} break
+    }
+    lappend paths [list $endpoint $slack $drivers]
+  }
+  set plan {}
+  foreach entry $paths {
+    lassign $entry endpoint slack drivers
+    set candidates {}
+    foreach driver $drivers {
+      lassign $driver pin_name name
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      set slower [vt_slower $master]
+      if {$slower eq ""} continue
+      set setup [get_property [get_pins $pin_name] slack_max]
+      if {$setup < $guard} continue
+      lappend candidates [list $name [$master getName] [$slower getName] $setup]
+    }
+    lappend plan [list $endpoint $slack $candidates]
+  }
+  set swapped_this_round [dict create]
+  foreach entry $plan {
+    lassign $entry endpoint slack candidates
+    set done 0
+    foreach candidate $candidates {
+      lassign $candidate name from to setup
+      if {[dict exists $swapped_this_round $name]} {
+        set done 1
+        break
+      }
+      replace_cell $name $to
+      dict set swapped_this_round $name 1
+      dict set chosen $name $to
+      puts "eco_vt_hold: round $round, $endpoint at [format %.2f $slack] ps: $name $from to $to (setup through it [format %.1f $setup] ps)"
+      incr swaps
+      set done 1
+      break
+    }
+    if {!$done} {
+      puts "eco_vt_hold: round $round, $endpoint at [format %.2f $slack] ps: no cell on its path left to swap"
+    }
+  }
+  if {[dict size $swapped_this_round] == 0} break
+}
+puts "eco_vt_hold: $swaps cells swapped, worst hold in this session [format %.2f [vt_worst min]] ps"
+
+set file [open $::env(VT_SWAPS) w]
+foreach {name master} $chosen {
+  puts $file [list $name $master]
+}
+close $file
+puts "eco_vt_hold: [expr {[llength $chosen] / 2}] swaps written to $::env(VT_SWAPS)"
