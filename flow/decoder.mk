@@ -122,7 +122,7 @@ DECODER_ECO ?= 1
 DECODER_ECO_HOLD_MARGIN ?= 10
 DECODER_ECO_SETUP_MARGIN ?= 5
 DECODER_ECO_CLOCK_SLEW ?= 50
-DECODER_ECO_INPUTS = $(DECODER_RESULTS)/5_route_routed.odb $(DECODER_HASH)/eco.settings flow/decoder/eco_timing.tcl flow/decoder/clock_split.tcl flow/decoder/fill_util.tcl flow/decoder/global_route_pre.tcl \
+DECODER_ECO_INPUTS = $(DECODER_RESULTS)/5_route_routed.odb $(DECODER_HASH)/eco.settings flow/decoder/eco_timing.tcl flow/decoder/eco_util.tcl flow/decoder/clock_split.tcl flow/decoder/fill_util.tcl flow/decoder/global_route_pre.tcl \
   flow/decoder/floorplan_util.tcl flow/decoder/notch_cells.tcl flow/decoder/flow.sdc \
   $(wildcard build/decoder_tile/abstract/decoder_tile_*.lib)
 
@@ -159,7 +159,7 @@ DECODER_VT_HOLD ?= 1
 DECODER_VT_HOLD_MARGIN ?= 3
 DECODER_VT_SETUP_GUARD ?= 100
 DECODER_VT_ROUNDS ?= 6
-DECODER_VT_INPUTS = $(DECODER_RESULTS)/5_route_eco.odb $(DECODER_HASH)/vt_hold.settings flow/decoder/eco_vt_hold.tcl \
+DECODER_VT_INPUTS = $(DECODER_RESULTS)/5_route_eco.odb $(DECODER_HASH)/vt_hold.settings flow/decoder/eco_vt_hold.tcl flow/decoder/eco_util.tcl \
   flow/decoder/fill_util.tcl flow/decoder/flow.sdc $(wildcard build/decoder_tile/abstract/decoder_tile_*.lib)
 
 $(DECODER_HASH)/vt_hold.sha: $(DECODER_WORK)/eco.done decoder-force

@@ -14,15 +14,8 @@ foreach name {ECO_IN ECO_OUT ECO_THREADS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CL
   }
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-set tile_dir build/decoder_tile/abstract
-define_corners slow fast
-foreach {corner kit tile} {slow SS slow fast FF fast} {
-  foreach lib [glob $platform/lib/NLDM/*_${kit}_nldm*.lib*] {
-    read_liberty -corner $corner $lib
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-  read_liberty -corner $corner $tile_dir/decoder_tile_$tile.lib
-}
+source flow/decoder/eco_util.tcl
+eco_read_libraries $platform
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 source flow/decoder/floorplan_util.tcl
@@ -31,18 +24,8 @@ source $platform/setRC.tcl
 set_thread_count $::env(ECO_THREADS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# extract_parasitics keeps the result in the extractor: the timer reads it
-# only from a SPEF, once for each corner (an earlier version of this script
-# timed and repaired with no wire at all, 0 fF of wire on every net, and
-# printed worst setup +329 ps and hold -53.6 ps on K40e's route, against
-# sign-off's +18.9 and -10.5)
 proc eco_extract {} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  set spef $::env(ECO_OUT).spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  eco_extract_spef $::env(FLOW_HOME)/platforms/asap7 $::env(ECO_OUT).spef
 }
 proc eco_report {label} {
   puts "eco_timing $label, both corners:"

@@ -82,24 +82,12 @@ if {$mode eq "apply"} {
 }
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set tile_dir build/decoder_tile/abstract
-define_corners slow fast
-foreach {corner kit tile} {slow SS slow fast FF fast} {
-  foreach lib [glob $platform/lib/NLDM/*_${kit}_nldm*.lib*] {
-    read_liberty -corner $corner $lib
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-  read_liberty -corner $corner $tile_dir/decoder_tile_$tile.lib
-}
+source flow/decoder/eco_util.tcl
+eco_read_libraries $platform
 read_db $::env(VT_IN)
 set block [ord::get_db_block]
 
-# the timer reads the extraction only from a SPEF, once for each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(VT_OUT).spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(VT_OUT).spef
-}
+eco_extract_spef $platform $::env(VT_OUT).spef
 set ::clock_tree_built 1
 read_sdc flow/decoder/flow.sdc
 set_propagated_clock [all_clocks]
