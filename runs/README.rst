@@ -75,6 +75,14 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 5,786 (49,415 cells)
+   * - notch 46.08 um high, rebuilt from the floorplan (``notch_height``)
+     - sign-off: PASS (separate checkout, not recorded)
+     - +30.8
+     - 0
+     - - / +17.0
+     - 0
+     - 0
+     - 5,788.6
 
 .. list-table:: Top ``decoder``
    :header-rows: 1
@@ -304,3 +312,27 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers; drc clean outside the stock rules
      - 7,010.1
+   * - K40f timing ECO (``eco_vt_hold``)
+     - sign-off stopped by the out-of-memory killer in drc: slack (hold at FF) open, electrical passes
+     - +43.64
+     - 0
+     - - / -7.90
+     - 0
+     - 0 router markers
+     -
+   * - K40f hold swaps (24 cells one Vt slower) and final (``eco_vt_hold``)
+     - whole sign-off run: clocks (port skew 62.745 ps, limit 62.5) fails; placement and macros as tool items; every other check passes
+     - +43.64
+     - 0
+     - - / +3.01
+     - 0
+     - 0 router markers; drc passes
+     - 7,056.6
+   * - K41, on the 46.08 um notch, clock nets split after the tree, SRAM hold margin 25 ps (``decoder_tile/notch_height``)
+     - global route; stopped in detailed route for memory
+     - +4.24 (estimate)
+     - 0
+     - +10.03 (estimate)
+     - 0
+     - -
+     - 7,190.2

@@ -25,49 +25,48 @@ checks passed, the rest not applicable), with the figures of its run at
 commit 24ce04a; only the power figure moved, from 4.67302 to 4.67289 mW
 (runs/decoder/full_rebuild.rst).
 
-The top `decoder` was last built as run K40f (flow at commit 74b4488;
-runs/decoder/notch_clock_tree.rst): die 731.61 x
-190.08 um, 40 um spine, the collar rows' supply rails ended at the nearest
-SRAM, the collar clock leaves legalized in their notch strips, each SRAM's
-clock pin on a buffer of its own, design repair at 20% margin after the
-tree and at global route (no overflow), detailed route with no marker. For
-time, the route's result went through the final stage without the timing
-ECO (`make top-final DECODER_ECO=0`). Its whole sign-off run
-(`signoff run signoff/decoder.toml --record`; 23 checks pass, power 87.41
-mW, cell area 7,010.1 um2, setup +38.73 ps), against K40e's:
+The top `decoder` was last built as run K40f (flow at commit 74b4488 up to
+the route; runs/decoder/notch_clock_tree.rst): die 731.61 x 190.08 um,
+40 um spine, the collar clock leaves legalized in their notch strips, each
+SRAM's clock pin on a buffer of its own, design repair at 20% margin after
+the tree and at global route (no overflow), detailed route with no marker.
+Its route then went through the timing ECO (`flow/decoder/eco_timing.tcl`:
+extracted wires, one register moved to a leaf, 41 clock nets split, 82
+slew and 408 hold buffers, the whole netlist routed again with no marker)
+and the hold swaps (`flow/decoder/eco_vt_hold.tcl`, commit b16d7d4: 24
+cells one threshold voltage slower, no wire changed), then the final
+stage (runs/decoder/eco_vt_hold.rst). Its whole sign-off run
+(`signoff run signoff/decoder.toml --record`) ends in SIGNOFF FAIL with 26
+checks passed:
 
-- setup passes in every mode at every corner; hold misses at FF by
-  13.6 ps in func and shift (38 endpoints, the worst into SRAM 0's write
-  data) and by 6.6 ps in mbist (K40e: 10.5 ps, 21 endpoints);
-- electrical: 8 pins over the 320 ps slew limit at SS, worst 364 ps
-  (K40e: 224, worst 407 ps);
-- clocks: clock slew at TT is 123 ps at 17 of 8,618 pins, on two spine
-  nets (the hclk level-3 buffer's 9 registers over 72 um, and a shadow
-  register leaf); K40e: 175 ps at 340 pins in the notches. One port
-  register, u_pair_collect/u_fifo/store_q[10][8], hangs on a level-4
-  clock net beside eight leaf buffers and arrives 95 ps before the port
-  registers' mean at SS (limit 62.5 ps);
-- lvs, ir, power, grid, sdc, constrained, exceptions and every function
-  and logic check pass; routing finds no marker, open or short (the check
-  printed FAIL only because its pending row of K40e's supply shorts was
-  stale; the row is gone); drc passes (no marker
-  outside the rules that stock blocks break, 296 of 1,480 windows; K40e's
-  route passes too, so K40c's markers came with its ECO)
+- setup and hold pass in every mode at every corner (setup +43.64 ps,
+  hold +3.01 ps at FF; K40f before the ECO: hold -13.6 ps);
+- electrical passes (K40f before the ECO: 8 pins over 320 ps at SS);
+- clocks: clock slew passes (before: 123 ps at 17 pins at TT); port
+  register skew is 62.745 ps at SS in func and mbist against 62.5 ps:
+  three port registers on one leaf net (clknet_leaf_107_clk_regs) arrive
+  0.25 ps too early;
+- drc, lvs, routing, ir, power, grid, sdc, constrained, exceptions and
+  every function and logic check pass;
 - placement and macros: the sign-off command compares bounding boxes, so
   the instances in the tiles' notches fail; these are tool items, and the
   project's own floorplan check shows nothing over a tile's L.
 
-The timing ECO that these misses wait for (`make top-eco`) timed without
-wires until commit a736251: `extract_parasitics` keeps its result in the
-extractor, and the script never read it back, so K40c's and K40d's ECO
-figures are those of a netlist with no wire. It now reads the extraction as
-SPEF for each corner (on K40e's route: setup +18.93 ps and hold -10.55 ps,
-sign-off's own figures), moves registers off the tree's upper levels onto
-a leaf, and splits clock nets whose register clock pins read over 50 ps.
-It has not yet run on K40f: on this machine it takes over two hours.
+The tile's notch is 46.08 um high from commit 86d8bd4, so that each SRAM
+keeps its 2 um halo after its shift onto the M4 tracks
+(runs/decoder_tile/notch_height.rst): that tile signs off (SIGNOFF PASS,
+27 checks, setup +30.76 ps, hold +17.03 ps, in a checkout of commit
+9ad6a96 with the lock compared, not recorded), but the top has not yet
+been built on it. Its first top run (K41, flow at 9ad6a96: the clock tree
+stage moves registers off upper tree levels, splits clock nets over 50 ps
+at SS, and its repairs see 25 ps more hold uncertainty at the SRAM clock
+pins) reached global route with no overflow (setup +4.24 ps, hold +10.03
+ps on the estimate) and was stopped in detailed route so that the sign-off
+run above had the memory it needs (about 30 GB).
 
 The static IR drop of the top, fed at the bumps, stays under the 1.8%
-limit: 1.43% on VDD and 1.50% on VSS in K40f's run, as in K40e's. Every open item stands in signoff/pending.
+limit: 1.43% on VDD and 1.50% on VSS in the run above, as in K40f's and
+K40e's. Every open item stands in signoff/pending.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
@@ -98,8 +97,15 @@ Known weaknesses, beside the open items in signoff/pending:
 - The timing ECO cannot patch the routed top incrementally: the detailed
   router routes every net again, so the ECO routes the whole netlist in
   detail, along the route stage's guides for every net it did not change
-  (the clock wires keep their topology). On the present machine that is
-  over two hours, which is why K40e and K40f were signed off without it.
+  (the clock wires keep their topology). On K40f that took 1 h 54 min on
+  14 threads, and moved hold from +10.0 ps in the ECO's session to -7.9 ps
+  after its route; the hold swaps that follow change no wire.
+- Each SRAM's clock buffer stands in its notch strip, up to 110 um from the
+  level-4 buffer that drives it: on K40f that wire takes 75 to 95 ps at FF,
+  so the SRAM is clocked late against the registers that write it, and
+  most hold buffers and every hold swap sit on its inputs.
+- The top's sign-off run holds about 30 GB: beside a top's detailed route
+  (about 20 GB) it was stopped by the out-of-memory killer.
 - The tiles' clock pins take 70 to 139 ps of clock slew at TT (K40e's
   extraction): the tree's macro leaves each drive two tiles' pins over a
   channel. Sign-off's clock slew check does not count a hardened block's
@@ -108,9 +114,10 @@ Known weaknesses, beside the open items in signoff/pending:
 - The global router gives no capacity over a tile on any layer, M7
   included, so every signal between the south edge and the spine uses a
   channel or a die end. Why M7 is closed there was not found.
-- Each SRAM's halo is 1.984 um, not 2 um, on its edge towards the L: the
-  notch is exactly the SRAM's height plus two halos, and putting the SRAM's
-  pins on the M4 tracks moved it by 16 nm.
+- On the top built so far each SRAM's halo is 1.984 um, not 2 um, on one
+  edge: the notch was exactly the SRAM's height plus two halos, and putting
+  the SRAM's pins on the M4 tracks moved it by 16 nm. The tile's notch is
+  46.08 um high from commit 86d8bd4; the top has not been rebuilt on it.
 - K40c's hold misses of about -320 ps at the shadow registers came from
   the wire into their clock gate: the tree hung the gate on a leaf buffer
   136 um away (263 ps of Elmore delay in sign-off's SPEF). Macro clusters
@@ -118,26 +125,26 @@ Known weaknesses, beside the open items in signoff/pending:
   (runs/decoder/clock_clusters_grt_repair.rst).
 - The scan shift through all 40 chains, the four-state reset check and the
   MBIST simulation (good SRAMs, and a stuck cell found in SRAM 5) pass on
-  the final netlists of both levels (K40e's top, `make checks`; not rerun
-  on K40f, whose final netlist differs from K40e's by its clock tree and
-  repairs).
+  the final netlists of both levels (`make checks` on the run above).
 
 The tile's figures come from its sign-off run on the rebuild with the flow
-at commit 5997bc1 (the same as at commit 24ce04a); the top's final database
-and its whole sign-off run from run K40f with the flow at commit 74b4488,
-without the timing ECO; the project checks marked K40e from K40e (flow at
-commit 5997bc1); the function figures of the top from commit d511d61.
+at commit 5997bc1 (the same as at commit 24ce04a), the new notch's from
+commit 9ad6a96; the top's final database, its whole sign-off run and the
+project checks from run K40f with the flow at commit 74b4488 up to the
+route, the timing ECO as at commit 20c2b6d and the hold swaps and final
+stage at commit b16d7d4; the function figures of the top from commit
+d511d61.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top met in every mode (K40f, no slack item fails for setup; final report +38.73 ps) | tile sign-off; top K40f whole sign-off run, runs/decoder/notch_clock_tree.rst |
-| hold at FF | 0 ps | tile +17.0 ps; top -13.6 ps (func and shift; -6.6 ps mbist), before the timing ECO | tile sign-off; top K40f, runs/decoder/notch_clock_tree.rst |
+| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top +43.64 ps, met in every mode | tile sign-off; top K40f after the ECO and hold swaps, whole sign-off run, runs/decoder/eco_vt_hold.rst |
+| hold at FF | 0 ps | tile +17.0 ps; top +3.01 ps in every mode | tile sign-off; top the same run |
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
-| SLVT share | at most 28% of cells | tile 0.0%; top 21.95% (final netlists, K40e) | `scripts/vt_share.py` |
+| SLVT share | at most 28% of cells | tile 0.0%; top 22.77% (final netlists, K40f after the ECO) | `scripts/vt_share.py` |
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
@@ -146,7 +153,7 @@ commit 5997bc1); the function figures of the top from commit d511d61.
 | top's own cells | about 16,000 | about 45,460 | synthesis of this session |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` (tile at 24ce04a, top at d511d61) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top not passed: K40f's whole run has slack (hold at FF), electrical (8 pins at SS) and clocks open, placement and macros as tool items | build/signoff/NAME/report.json, runs/decoder/notch_clock_tree.rst |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top not passed: SIGNOFF FAIL on port register skew (62.745 ps against 62.5 at SS), with placement and macros as tool items; every other check passes | build/signoff/NAME/report.json, runs/decoder/eco_vt_hold.rst |
 
 ## Building and testing
 
