@@ -122,3 +122,26 @@ flavour of that leaf buffer would delay its 24 registers by a few ps); the
 next top run is built on the new tile (``decoder_tile/notch_height``),
 whose clock tree stage already moves such registers and splits slow
 nets.
+
+Project checks
+--------------
+
+``make -k xcheck vt-share scan-shift mbist-netlist floorplan-check`` and
+``make -k flat-timing ir-maps``, both with ``CHECKS_TOP_OUT`` at this
+sign-off run and the tile's sign-off run of commit 5997bc1:
+
+.. code-block:: text
+
+   XCHECK PASS (RTL, and the final netlists: 447 samples, 0 unknown)
+   VT SHARE PASS: SLVT 0.00% of cells (tile), 22.77% (top), limit 28%
+   SCAN SHIFT PASS (the tile's four chains, the top's 40)
+   flat timing func  SS: setup +34.0 ps, hold +15.8 ps   FF: setup +323.1 ps, hold +3.0 ps
+   flat timing shift SS: setup +92.9 ps, hold +25.4 ps   FF: setup +279.3 ps, hold +3.0 ps
+   flat timing mbist SS: setup +34.0 ps, hold +15.8 ps   FF: setup +323.1 ps, hold +3.1 ps
+   FLAT TIMING PASS (each of the six)
+   ir_maps: worst at a tile's pins with the tile's own drop 7.74 mV (1.23%, VSS, u_tile6)
+
+Flat timing across the hierarchy agrees with sign-off's hold (+3.0 ps at
+FF) and reads setup 9.6 ps tighter at SS (+34.0 ps), inside the tiles.
+The IR maps in ``runs/decoder/ir`` are redrawn from this run.
+

@@ -123,9 +123,11 @@ Known weaknesses, beside the open items in signoff/pending:
   136 um away (263 ps of Elmore delay in sign-off's SPEF). Macro clusters
   of at most 20 um put the gate next to its leaf from K40d on
   (runs/decoder/clock_clusters_grt_repair.rst).
-- The scan shift through all 40 chains, the four-state reset check and the
-  MBIST simulation (good SRAMs, and a stuck cell found in SRAM 5) pass on
-  the final netlists of both levels (`make checks` on the run above).
+- The scan shift through all 40 chains, the four-state reset check and
+  flat timing across the hierarchy (every mode at SS and FF) pass on the
+  final netlists of both levels of the run above; the MBIST simulation on
+  them (good SRAMs, and a stuck cell in SRAM 5) passed on K40e's and had
+  not ended on this run when these figures were written.
 
 The tile's figures come from its sign-off run on the rebuild with the flow
 at commit 5997bc1 (the same as at commit 24ce04a), the new notch's from
@@ -148,7 +150,7 @@ d511d61.
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
-| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.29% (4.67 mW); top 1.43% VDD, 1.50% VSS (K40f and K40e; K40c at 87.5 mW); at the tiles' pins with their own drop at most 1.23% (K40c) | tile sign-off; top K40f sign-off; runs/decoder/ir |
+| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.29% (4.67 mW); top 1.43% VDD, 1.50% VSS (87.46 mW); at the tiles' pins with their own drop at most 1.23% | tile sign-off; top K40f sign-off after the ECO and hold swaps; runs/decoder/ir |
 | tile cells | about 26,000 | 46,037 | first synthesis |
 | top's own cells | about 16,000 | about 45,460 | synthesis of this session |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` (tile at 24ce04a, top at d511d61) |
