@@ -140,6 +140,10 @@ sign-off run and the tile's sign-off run of commit 5997bc1:
    flat timing mbist SS: setup +34.0 ps, hold +15.8 ps   FF: setup +323.1 ps, hold +3.1 ps
    FLAT TIMING PASS (each of the six)
    ir_maps: worst at a tile's pins with the tile's own drop 7.74 mV (1.23%, VSS, u_tile6)
+   MBIST NETLIST PASS (good SRAMs: done, no fail, 974 s; stuck cell in SRAM 5:
+     status 0010000011, failing SRAMs 5, 971 s)
+   floorplan checks: 50702 passed, 8 failed (each SRAM's 2 um halo; 19,400
+     instances inside the notches, 0 over an L)
 
 Flat timing across the hierarchy agrees with sign-off's hold (+3.0 ps at
 FF) and reads setup 9.6 ps tighter at SS (+34.0 ps), inside the tiles.

@@ -123,11 +123,10 @@ Known weaknesses, beside the open items in signoff/pending:
   136 um away (263 ps of Elmore delay in sign-off's SPEF). Macro clusters
   of at most 20 um put the gate next to its leaf from K40d on
   (runs/decoder/clock_clusters_grt_repair.rst).
-- The scan shift through all 40 chains, the four-state reset check and
+- The scan shift through all 40 chains, the four-state reset check, the
+  MBIST simulation (good SRAMs pass, a stuck cell in SRAM 5 is found) and
   flat timing across the hierarchy (every mode at SS and FF) pass on the
-  final netlists of both levels of the run above; the MBIST simulation on
-  them (good SRAMs, and a stuck cell in SRAM 5) passed on K40e's and had
-  not ended on this run when these figures were written.
+  final netlists of both levels of the run above (`make checks`).
 
 The tile's figures come from its sign-off run on the rebuild with the flow
 at commit 5997bc1 (the same as at commit 24ce04a), the new notch's from
