@@ -151,35 +151,47 @@ top-eco: $(DECODER_WORK)/eco.done
 # hold ECO by threshold-voltage swaps on the routed database
 # (flow/decoder/eco_vt_hold.tcl): no cell moves and no wire changes, so the
 # route of the timing ECO stands; it reads 5_route_eco.odb and writes
-# 5_route.odb in three sessions: the swaps are chosen, then applied to the
-# routed database read afresh, then judged (a setup miss fails the stage; the
-# hold that is left is printed). DECODER_VT_HOLD = 0 passes the database
-# through unchanged.
+# 5_route.odb in five sessions: the clock drivers of port registers outside
+# the skew target are swapped first (port, apply), then the hold swaps are
+# chosen on that result and applied (plan, apply), and the result is judged
+# (check: a setup miss fails the stage; the hold and port skew that are left
+# are printed). DECODER_VT_HOLD = 0 passes the database through unchanged.
+# The port skew limit is sign-off's for ASAP7: 5% of the period.
 DECODER_VT_HOLD ?= 1
 DECODER_VT_HOLD_MARGIN ?= 3
 DECODER_VT_SETUP_GUARD ?= 100
 DECODER_VT_ROUNDS ?= 6
+DECODER_VT_PORT_SKEW_PCT ?= 5
+DECODER_VT_PORT_SKEW_MARGIN ?= 5
 DECODER_VT_INPUTS = $(DECODER_RESULTS)/5_route_eco.odb $(DECODER_HASH)/vt_hold.settings flow/decoder/eco_vt_hold.tcl flow/decoder/eco_util.tcl \
-  flow/decoder/fill_util.tcl flow/decoder/flow.sdc $(wildcard build/decoder_tile/abstract/decoder_tile_*.lib)
+  flow/decoder/fill_util.tcl flow/decoder/flow.sdc constraints/decoder/func.sdc $(wildcard build/decoder_tile/abstract/decoder_tile_*.lib)
+# each step: mode, database read, swap list, database or SPEF prefix written
+DECODER_VT_STEPS = \
+  port:5_route_eco.odb:5_route_vt_port.swaps:5_route_vt_port \
+  apply:5_route_eco.odb:5_route_vt_port.swaps:5_route_vt_port.odb \
+  plan:5_route_vt_port.odb:5_route_vt.swaps:5_route_vt_plan \
+  apply:5_route_vt_port.odb:5_route_vt.swaps:5_route_vt.odb \
+  check:5_route_vt.odb:5_route_vt.swaps:5_route_vt_check
 
 $(DECODER_HASH)/vt_hold.sha: $(DECODER_WORK)/eco.done decoder-force
 	@mkdir -p $(DECODER_HASH)
-	@echo "vt hold $(DECODER_VT_HOLD) margin $(DECODER_VT_HOLD_MARGIN) guard $(DECODER_VT_SETUP_GUARD) rounds $(DECODER_VT_ROUNDS)" > $(DECODER_HASH)/vt_hold.settings
+	@echo "vt hold $(DECODER_VT_HOLD) margin $(DECODER_VT_HOLD_MARGIN) guard $(DECODER_VT_SETUP_GUARD) rounds $(DECODER_VT_ROUNDS) port skew $(DECODER_VT_PORT_SKEW_PCT)% less $(DECODER_VT_PORT_SKEW_MARGIN)" > $(DECODER_HASH)/vt_hold.settings
 	$(call decoder_hash,vt_hold,$(DECODER_VT_INPUTS))
 
 $(DECODER_WORK)/vt_hold.done: $(DECODER_HASH)/vt_hold.sha
 	rm -f $(DECODER_RESULTS)/5_route.odb $(DECODER_RESULTS)/5_route_vt*
 ifeq ($(DECODER_VT_HOLD),1)
-	for mode in plan apply check; do \
-	  in=$(DECODER_RESULTS)/5_route_eco.odb; out=$(DECODER_RESULTS)/5_route_vt_$$mode; \
-	  if [ $$mode = apply ]; then out=$(DECODER_RESULTS)/5_route_vt.odb; fi; \
-	  if [ $$mode = check ]; then in=$(DECODER_RESULTS)/5_route_vt.odb; fi; \
-	  VT_MODE=$$mode VT_IN=$$in VT_OUT=$$out VT_SWAPS=$(DECODER_RESULTS)/5_route_vt.swaps \
+	step=0; for entry in $(DECODER_VT_STEPS); do \
+	  step=$$((step + 1)); \
+	  IFS=: read mode in swaps out <<< "$$entry"; \
+	  log=$(DECODER_WORK)/logs/asap7/decoder/base/5_5_vt_$${step}_$$mode.log; \
+	  VT_MODE=$$mode VT_IN=$(DECODER_RESULTS)/$$in VT_OUT=$(DECODER_RESULTS)/$$out VT_SWAPS=$(DECODER_RESULTS)/$$swaps \
 	    VT_HOLD_MARGIN=$(DECODER_VT_HOLD_MARGIN) VT_SETUP_GUARD=$(DECODER_VT_SETUP_GUARD) VT_ROUNDS=$(DECODER_VT_ROUNDS) \
+	    VT_PORT_SKEW_PCT=$(DECODER_VT_PORT_SKEW_PCT) VT_PORT_SKEW_MARGIN=$(DECODER_VT_PORT_SKEW_MARGIN) \
 	    FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -no_splash -threads $(DECODER_CORES) flow/decoder/eco_vt_hold.tcl \
-	    > $(DECODER_WORK)/logs/asap7/decoder/base/5_5_vt_$$mode.log 2>&1 || { tail -20 $(DECODER_WORK)/logs/asap7/decoder/base/5_5_vt_$$mode.log; exit 1; }; \
-	  grep '^eco_vt_hold' $(DECODER_WORK)/logs/asap7/decoder/base/5_5_vt_$$mode.log | grep -v ': round '; \
+	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep '^eco_vt_hold' $$log | grep -v ': round '; \
 	done
 	cp $(DECODER_RESULTS)/5_route_vt.odb $(DECODER_RESULTS)/5_route.odb
 else

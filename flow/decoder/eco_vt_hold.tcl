@@ -12,31 +12,46 @@
 # +10.0 ps in its session before the route and -7.9 ps after it (13
 # endpoints, all at SRAM 3's and 0's inputs), which another buffer round
 # would only move again.
-# Three sessions, each from a database read afresh (the extraction drops the
+#
+# Port registers are held within a share of the period of their clock's mean
+# arrival at all its registers (sign-off's clocks check: 5% of the period on
+# ASAP7, midway between early and late latency, at every corner). On K40f
+# three port registers on one leaf arrived 62.7 ps before the mean at SS
+# against 62.5. The stage first swaps the clock driver of each port register
+# outside a target (the limit less a margin) one flavour slower where the
+# register is early and one faster where it is late; the hold swaps are then
+# chosen on that result, so that they see the later capture clock.
+#
+# Sessions, each from a database read afresh (the extraction drops the
 # detailed router's patches from the database in memory: a database written
 # after it lost 15 MB, and an earlier ECO that wrote one had 32,993
 # minimum-area misses on M2 at sign-off):
+#   VT_MODE=port   extracts and times VT_IN, chooses the clock driver swaps
+#                  for port registers and writes them to VT_SWAPS
 #   VT_MODE=plan   extracts and times VT_IN, chooses the swaps and writes
 #                  them to VT_SWAPS ("instance master" a line)
 #   VT_MODE=apply  reads VT_IN, swaps the masters listed in VT_SWAPS, places
 #                  the fill again and writes VT_OUT; no timing, no extraction
 #   VT_MODE=check  extracts and times VT_IN; fails on a setup miss and
-#                  prints the hold that is left
+#                  prints the hold and the port register skew that are left
 #   VT_IN            routed database
 #   VT_SWAPS         list of swaps
 #   VT_OUT           database to write (apply), SPEF prefix (plan, check)
 #   VT_HOLD_MARGIN   hold slack to reach, in ps
 #   VT_SETUP_GUARD   least setup slack through a cell to swap it, in ps
 #   VT_ROUNDS        rounds at the most
+#   VT_PORT_SKEW_PCT     sign-off's limit on port register skew, in percent
+#                        of the clock's period
+#   VT_PORT_SKEW_MARGIN  how far inside that limit the port mode aims, in ps
 # openroad -exit -no_init flow/decoder/eco_vt_hold.tcl
-foreach name {VT_MODE VT_IN VT_SWAPS VT_OUT VT_HOLD_MARGIN VT_SETUP_GUARD VT_ROUNDS FLOW_HOME} {
+foreach name {VT_MODE VT_IN VT_SWAPS VT_OUT VT_HOLD_MARGIN VT_SETUP_GUARD VT_ROUNDS VT_PORT_SKEW_PCT VT_PORT_SKEW_MARGIN FLOW_HOME} {
   if {![info exists ::env($name)]} {
     error "eco_vt_hold: $name is not set"
   }
 }
 set mode $::env(VT_MODE)
-if {$mode ni {plan apply check}} {
-  error "eco_vt_hold: VT_MODE is $mode, not plan, apply or check"
+if {$mode ni {port plan apply check}} {
+  error "eco_vt_hold: VT_MODE is $mode, not port, plan, apply or check"
 }
 
 if {$mode eq "apply"} {
@@ -103,6 +118,80 @@ proc vt_report {label} {
 }
 vt_report before
 
+# Port registers: those that a data input reaches, and those that start a
+# path to an output; macros aside. Instance names in a dict.
+proc vt_port_registers {} {
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {![sta::is_clock [sta::get_port_pin $port]]} {
+      lappend data_inputs $port
+    }
+  }
+  set cells [dict create]
+  foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  if {[dict size $cells] == 0} {
+    error "eco_vt_hold: no port register found"
+  }
+  return $cells
+}
+
+# Each port register's clock arrival against its clock's mean at every
+# loaded corner, with the helper that the SDC sources for its port budgets
+# (midway between early and late latency, clock gates and macros aside):
+# a list of {clock corner deviation_ps pin limit_ps}, one entry a register
+# and corner.
+proc vt_port_skew {} {
+  set port_cells [vt_port_registers]
+  set entries {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set limit [expr {$::env(VT_PORT_SKEW_PCT) / 100.0 * [[sta::find_clock $clock] period] * 1e12}]
+    set sums [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        dict lappend sums $corner $seconds
+      }
+    }
+    dict for {corner values} $sums {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict for {pin corners} $pins {
+        if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
+        set deviation [expr {([dict get $corners $corner] - $mean) * 1e12}]
+        lappend entries [list $clock $corner $deviation $pin $limit]
+      }
+    }
+  }
+  if {[llength $entries] == 0} {
+    error "eco_vt_hold: no port register has a clock arrival"
+  }
+  return $entries
+}
+
+# the worst port register for each clock and corner, and how many are over
+# the limit
+proc vt_port_report {label} {
+  set worst [dict create]
+  set over [dict create]
+  foreach entry [vt_port_skew] {
+    lassign $entry clock corner deviation pin limit
+    set key [list $clock $corner]
+    if {![dict exists $worst $key] || abs($deviation) > abs([lindex [dict get $worst $key] 0])} {
+      dict set worst $key [list $deviation [get_full_name $pin] $limit]
+    }
+    dict incr over $key [expr {abs($deviation) > $limit}]
+  }
+  dict for {key value} $worst {
+    lassign $value deviation name limit
+    puts "eco_vt_hold $label: port skew [join $key { at }] [format %+.2f $deviation] ps at $name (limit [format %.1f $limit]), [dict get $over $key] over"
+  }
+}
+vt_port_report before
+
 # the check: after swaps the planning session's own setup figure cannot be
 # trusted (it printed -749 ps where a new session read +43.6 ps on the same
 # database), so the stage judges its result in a session of its own. A swap
@@ -121,21 +210,79 @@ if {$mode eq "check"} {
   exit
 }
 
-# the next slower flavour of a master, or "" where there is none: SLVT (SL)
-# is the fastest, then LVT (L), then RVT (R)
-proc vt_slower {master} {
+# the flavour of a master one step slower (step 1) or faster (step -1), or
+# "" where there is none: SLVT (SL) is the fastest, then LVT (L), then RVT (R)
+proc vt_flavour {master step} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|R|L)$} [$master getName] -> base flavour]} {
     return ""
   }
-  set next [dict get {SL L L R R ""} $flavour]
-  if {$next eq ""} {
+  set order {SL L R}
+  set at [expr {[lsearch -exact $order $flavour] + $step}]
+  if {$at < 0 || $at >= [llength $order]} {
     return ""
   }
-  set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
-  if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth] || [$slower getHeight] != [$master getHeight]} {
+  set other [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $order $at]]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
     return ""
   }
-  return $slower
+  return $other
+}
+proc vt_slower {master} {
+  return [vt_flavour $master 1]
+}
+
+# write the chosen swaps (a dict of instance and master)
+proc vt_write_swaps {chosen} {
+  set file [open $::env(VT_SWAPS) w]
+  dict for {name master} $chosen {
+    puts $file [list $name $master]
+  }
+  close $file
+  puts "eco_vt_hold: [dict size $chosen] swaps written to $::env(VT_SWAPS)"
+}
+
+# port mode: the clock driver of each port register outside the target, one
+# flavour slower for an early register and faster for a late one; a driver
+# whose port registers pull both ways is left
+if {$mode eq "port"} {
+  set directions [dict create]
+  foreach entry [vt_port_skew] {
+    lassign $entry clock corner deviation pin limit
+    set target [expr {$limit - $::env(VT_PORT_SKEW_MARGIN)}]
+    if {abs($deviation) <= $target} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco_vt_hold: port, [get_full_name $pin] at [format %+.2f $deviation] ps ($clock at $corner): no clock driver in the database"
+      continue
+    }
+    set step [expr {$deviation < 0 ? 1 : -1}]
+    dict set directions [$driver getName] $step [list [get_full_name $pin] $clock $corner $deviation]
+  }
+  set chosen [dict create]
+  dict for {name steps} $directions {
+    if {[dict size $steps] != 1} {
+      puts "eco_vt_hold: port, $name drives port registers both early and late: left"
+      continue
+    }
+    set step [lindex [dict keys $steps] 0]
+    lassign [dict get $steps $step] pin_name clock corner deviation
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set other [vt_flavour $master $step]
+    if {$other eq ""} {
+      puts "eco_vt_hold: port, $pin_name at [format %+.2f $deviation] ps ($clock at $corner): its driver $name ([$master getName]) has no [expr {$step > 0 ? "slower" : "faster"}] flavour"
+      continue
+    }
+    dict set chosen $name [$other getName]
+    puts "eco_vt_hold: port, $pin_name at [format %+.2f $deviation] ps ($clock at $corner): $name [$master getName] to [$other getName]"
+  }
+  vt_write_swaps $chosen
+  exit
 }
 
 set margin $::env(VT_HOLD_MARGIN)
@@ -213,9 +360,4 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
 }
 puts "eco_vt_hold: $swaps cells swapped, worst hold in this session [format %.2f [vt_worst min]] ps"
 
-set file [open $::env(VT_SWAPS) w]
-foreach {name master} $chosen {
-  puts $file [list $name $master]
-}
-close $file
-puts "eco_vt_hold: [expr {[llength $chosen] / 2}] swaps written to $::env(VT_SWAPS)"
+vt_write_swaps $chosen
