@@ -200,6 +200,10 @@ vt_port_report before
 if {$mode eq "check"} {
   set setup [vt_worst max]
   set hold [vt_worst min]
+  # Liberty's slew and capacitance limits, at both corners: the stage
+  # repairs none of them, and sign-off's electrical check judges them (the
+  # timer's fanout count crashed here, in CheckFanouts, on K40f)
+  puts "eco_vt_hold: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance limit violations"
   if {$hold < 0} {
     puts "eco_vt_hold: worst hold [format %.2f $hold] ps left"
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
