@@ -118,11 +118,17 @@ proc vt_report {label} {
 }
 vt_report before
 
-# Port registers: those that a data input reaches, and those that start a
-# path to an output; macros aside. Instance names in a dict.
+# Port registers in func: those that a data input reaches, and those that
+# start a path to an output; macros aside. Instance names in a dict. This
+# session leaves scan_en and test_mode free for hold, where func holds them
+# at 0, so the scan inputs, which then reach every scan flop, are left out
+# here (the first version counted them, and so took out_data[5] of a pair
+# slice, no port register in func, for the worst one).
 proc vt_port_registers {} {
   set data_inputs {}
   foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {scan_en test_mode} || [string match {scan_in*} $name]} continue
     if {![sta::is_clock [sta::get_port_pin $port]]} {
       lappend data_inputs $port
     }
@@ -138,6 +144,7 @@ proc vt_port_registers {} {
   if {[dict size $cells] == 0} {
     error "eco_vt_hold: no port register found"
   }
+  puts "eco_vt_hold: [dict size $cells] port registers"
   return $cells
 }
 
