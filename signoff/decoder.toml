@@ -3,9 +3,11 @@ design = "designs/decoder.json"
 patience = 4
 
 # CI judges the top early against views of the placed tile
-# (top_results names the flow's result folder of the top)
+# (top_results names the flow's result folder of the top, tile_gds the
+# tile's layout that the top was streamed with)
 [vars]
 tile_views = "build/decoder_tile/abstract"
+tile_gds = "build/decoder_tile/results/6_final.gds"
 top_results = "build/decoder/results/asap7/decoder/base"
 
 [files]
@@ -49,7 +51,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "decoder_tile"
 lef = "$tile_views/decoder_tile.lef"
-gds = "build/decoder_tile/results/6_final.gds"
+gds = "$tile_gds"
 lib = { slow = "$tile_views/decoder_tile_slow.lib", typical = "$tile_views/decoder_tile_typical.lib", fast = "$tile_views/decoder_tile_fast.lib" }
 
 [[inserted]]
