@@ -1,5 +1,8 @@
 DECODER_WORK = build/decoder
-DECODER_CORES ?= 14
+# pinned: a run repeats exactly at a fixed thread count; 8 leaves the rest
+# of the machine to the tile's sign-off beside the top's detailed route
+# (K41: the detailed route took 1 h 59 min on 8 threads, in 20.4 GB)
+DECODER_CORES ?= 8
 DECODER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DECODER_TECH_LEF = $(DECODER_WORK)/platform/asap7_tech_overlap.lef
 DECODER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/decoder/config.mk \
@@ -117,8 +120,12 @@ top-route: $(DECODER_WORK)/route.done
 # setup repair with extracted wires, the new and resized cells legalized and
 # their nets routed again; it reads the route's own result, kept as
 # 5_route_routed.odb, and writes 5_route_eco.odb; DECODER_ECO = 0 passes the
-# route's result through unchanged
-DECODER_ECO ?= 1
+# route's result through unchanged. It is off by default: on the 46.08 um
+# notch (K41) the route alone met setup (+12.70 ps at SS with extracted
+# wires) and the threshold-voltage swaps after it hold (+3.04 ps), where the
+# ECO took over two hours on this machine's cores and moved hold again with
+# its own route
+DECODER_ECO ?= 0
 DECODER_ECO_HOLD_MARGIN ?= 10
 DECODER_ECO_SETUP_MARGIN ?= 5
 DECODER_ECO_CLOCK_SLEW ?= 50
@@ -152,7 +159,8 @@ top-eco: $(DECODER_WORK)/eco.done
 # (flow/decoder/eco_vt_hold.tcl): no cell moves and no wire changes, so the
 # route of the timing ECO stands; it reads 5_route_eco.odb and writes
 # 5_route.odb in five sessions: the clock drivers of port registers outside
-# the skew target are swapped first (port, apply), then the hold swaps are
+# the skew target, and the drivers of pins over a Liberty slew or capacitance
+# limit, are swapped first (port, apply), then the hold swaps are
 # chosen on that result and applied (plan, apply), and the result is judged
 # (check: a setup miss fails the stage; the hold and port skew that are left
 # are printed). DECODER_VT_HOLD = 0 passes the database through unchanged.
@@ -188,6 +196,7 @@ ifeq ($(DECODER_VT_HOLD),1)
 	  VT_MODE=$$mode VT_IN=$(DECODER_RESULTS)/$$in VT_OUT=$(DECODER_RESULTS)/$$out VT_SWAPS=$(DECODER_RESULTS)/$$swaps \
 	    VT_HOLD_MARGIN=$(DECODER_VT_HOLD_MARGIN) VT_SETUP_GUARD=$(DECODER_VT_SETUP_GUARD) VT_ROUNDS=$(DECODER_VT_ROUNDS) \
 	    VT_PORT_SKEW_PCT=$(DECODER_VT_PORT_SKEW_PCT) VT_PORT_SKEW_MARGIN=$(DECODER_VT_PORT_SKEW_MARGIN) \
+	    VT_KEEP=$(DECODER_RESULTS)/5_route_vt_port.swaps \
 	    FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -no_splash -threads $(DECODER_CORES) flow/decoder/eco_vt_hold.tcl \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \

@@ -22,12 +22,20 @@
 # register is early and one faster where it is late; the hold swaps are then
 # chosen on that result, so that they see the later capture clock.
 #
+# Liberty's slew and capacitance limits: the same port session swaps the
+# driver of each pin over a limit one flavour faster, which drives the same
+# load with a sharper edge (K41 came out of the stage with 4 slew
+# violations, which sign-off's electrical check counts). The hold session
+# leaves those drivers alone, and takes back any of its own swaps that
+# drives a pin over a limit.
+#
 # Sessions, each from a database read afresh (the extraction drops the
 # detailed router's patches from the database in memory: a database written
 # after it lost 15 MB, and an earlier ECO that wrote one had 32,993
 # minimum-area misses on M2 at sign-off):
 #   VT_MODE=port   extracts and times VT_IN, chooses the clock driver swaps
-#                  for port registers and writes them to VT_SWAPS
+#                  for port registers and the driver swaps for slew and
+#                  capacitance violations and writes them to VT_SWAPS
 #   VT_MODE=plan   extracts and times VT_IN, chooses the swaps and writes
 #                  them to VT_SWAPS ("instance master" a line)
 #   VT_MODE=apply  reads VT_IN, swaps the masters listed in VT_SWAPS, places
@@ -43,6 +51,8 @@
 #   VT_PORT_SKEW_PCT     sign-off's limit on port register skew, in percent
 #                        of the clock's period
 #   VT_PORT_SKEW_MARGIN  how far inside that limit the port mode aims, in ps
+#   VT_KEEP          (plan) swap list of the port session: its instances
+#                    are not swapped again
 # openroad -exit -no_init flow/decoder/eco_vt_hold.tcl
 foreach name {VT_MODE VT_IN VT_SWAPS VT_OUT VT_HOLD_MARGIN VT_SETUP_GUARD VT_ROUNDS VT_PORT_SKEW_PCT VT_PORT_SKEW_MARGIN FLOW_HOME} {
   if {![info exists ::env($name)]} {
@@ -199,6 +209,54 @@ proc vt_port_report {label} {
 }
 vt_port_report before
 
+# the pins over a Liberty slew or capacitance limit at any corner, from the
+# timer's own report (one line a pin, ending in "(VIOLATED)"); the count
+# that the timer gives is printed beside it, and a report that names no pin
+# where the count is not zero fails the session
+proc vt_limit_violators {label} {
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  set file $::env(VT_OUT).$label.limits
+  report_check_types -max_slew -max_capacitance -violators -max_count 100000 > $file
+  set in [open $file]
+  set pins {}
+  while {[gets $in line] >= 0} {
+    if {![string match {*(VIOLATED)*} $line]} continue
+    set name [lindex $line 0]
+    if {[llength [get_pins -quiet $name]] != 1 && [llength [get_ports -quiet $name]] != 1} {
+      error "eco_vt_hold: unparsed line in $file: $line"
+    }
+    lappend pins $name
+  }
+  close $in
+  set pins [lsort -unique $pins]
+  puts "eco_vt_hold $label: $slews slew and $caps capacitance limit violations, at [llength $pins] pins: [lrange $pins 0 19]"
+  if {$slews + $caps > 0 && [llength $pins] == 0} {
+    error "eco_vt_hold: the timer counts $slews slew and $caps capacitance violations, and its report in $file names no pin"
+  }
+  return $pins
+}
+
+# the instance that drives a pin's or an output port's net, or "" where a
+# port drives it
+proc vt_net_driver {pin_name} {
+  if {[llength [get_pins -quiet $pin_name]] == 1} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+    set net [$iterm getNet]
+  } else {
+    set net [[[ord::get_db_block] findBTerm $pin_name] getNet]
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
 # the check: after swaps the planning session's own setup figure cannot be
 # trusted (it printed -749 ps where a new session read +43.6 ps on the same
 # database), so the stage judges its result in a session of its own. A swap
@@ -210,7 +268,7 @@ if {$mode eq "check"} {
   # Liberty's slew and capacitance limits, at both corners: the stage
   # repairs none of them, and sign-off's electrical check judges them (the
   # timer's fanout count crashed here, in CheckFanouts, on K40f)
-  puts "eco_vt_hold: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance limit violations"
+  vt_limit_violators check
   if {$hold < 0} {
     puts "eco_vt_hold: worst hold [format %.2f $hold] ps left"
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
@@ -292,6 +350,31 @@ if {$mode eq "port"} {
     dict set chosen $name [$other getName]
     puts "eco_vt_hold: port, $pin_name at [format %+.2f $deviation] ps ($clock at $corner): $name [$master getName] to [$other getName]"
   }
+  # the drivers of pins over a slew or capacitance limit, one flavour
+  # faster; a port register's clock driver that the skew wants slower is
+  # left as it is, and printed
+  foreach pin_name [vt_limit_violators port] {
+    set driver [vt_net_driver $pin_name]
+    if {$driver eq ""} {
+      puts "eco_vt_hold: limit, $pin_name: a port drives it"
+      continue
+    }
+    set name [$driver getName]
+    set master [$driver getMaster]
+    if {[dict exists $chosen $name]} {
+      set other [[ord::get_db] findMaster [dict get $chosen $name]]
+      if {$other eq [vt_flavour $master -1]} continue
+      puts "eco_vt_hold: limit, $pin_name: its driver $name is swapped slower for port skew: left"
+      continue
+    }
+    set other [vt_flavour $master -1]
+    if {$other eq ""} {
+      puts "eco_vt_hold: limit, $pin_name: its driver $name ([$master getName]) has no faster flavour"
+      continue
+    }
+    dict set chosen $name [$other getName]
+    puts "eco_vt_hold: limit, $pin_name: $name [$master getName] to [$other getName]"
+  }
   vt_write_swaps $chosen
   exit
 }
@@ -300,6 +383,21 @@ set margin $::env(VT_HOLD_MARGIN)
 set guard $::env(VT_SETUP_GUARD)
 set swaps 0
 set chosen [dict create]
+set original [dict create]
+# the port session's swaps stand
+set keep [dict create]
+if {[info exists ::env(VT_KEEP)]} {
+  set file [open $::env(VT_KEEP)]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 2} {
+      error "eco_vt_hold: unparsed line in $::env(VT_KEEP): $line"
+    }
+    dict set keep [lindex $line 0] 1
+  }
+  close $file
+  puts "eco_vt_hold: [dict size $keep] instances of the port session kept"
+}
+set limits_before [llength [vt_limit_violators plan_before]]
 for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
   if {[llength $ends] == 0} break
@@ -337,6 +435,7 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
       lassign $driver pin_name name
       set inst [$block findInst $name]
       set master [$inst getMaster]
+      if {[dict exists $keep $name]} continue
       set slower [vt_slower $master]
       if {$slower eq ""} continue
       set setup [get_property [get_pins $pin_name] slack_max]
@@ -356,6 +455,9 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
         break
       }
       replace_cell $name $to
+      if {![dict exists $original $name]} {
+        dict set original $name $from
+      }
       dict set swapped_this_round $name 1
       dict set chosen $name $to
       puts "eco_vt_hold: round $round, $endpoint at [format %.2f $slack] ps: $name $from to $to (setup through it [format %.1f $setup] ps)"
@@ -370,5 +472,20 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
   if {[dict size $swapped_this_round] == 0} break
 }
 puts "eco_vt_hold: $swaps cells swapped, worst hold in this session [format %.2f [vt_worst min]] ps"
+
+# a hold swap that drives a pin over a slew or capacitance limit is taken
+# back
+foreach pin_name [vt_limit_violators plan_after] {
+  set driver [vt_net_driver $pin_name]
+  if {$driver eq ""} continue
+  set name [$driver getName]
+  if {![dict exists $chosen $name]} continue
+  set from [[$driver getMaster] getName]
+  set to [dict get $original $name]
+  replace_cell $name $to
+  dict unset chosen $name
+  puts "eco_vt_hold: $name drives $pin_name over a limit: swap taken back ($from to $to)"
+}
+vt_limit_violators plan_end
 
 vt_write_swaps $chosen

@@ -180,12 +180,12 @@ database). It takes several hours. Other targets:
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-final`, `make top-final` | a level to GDS |
-| `make top-eco` | the timing ECO on the routed top (between route and final) |
+| `make top-eco` | the timing ECO on the routed top (between route and final), which passes the route through unless `DECODER_ECO=1` |
 | `make floorplan-check` | the top's floorplan rules on its final database, then once on a copy with a cell moved onto a tile's L, where the check must fail |
 | `make views` | the hand-off views in build/views/ |
 
 Results go to `build/`, which may be a link to a cache folder. The flows
-run at pinned thread counts (`TILE_CORES` 8, `DECODER_CORES` 14), and a run
+run at pinned thread counts (`TILE_CORES` 8, `DECODER_CORES` 8), and a run
 repeats exactly only at the same counts.
 
 ## Tools
