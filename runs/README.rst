@@ -336,3 +336,19 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - -
      - 7,190.2
+   * - K40p, K40f's final with 7 port register clock leaves LVT to RVT (``port_skew_swaps``)
+     - whole sign-off run: failed only on the stale clocks pending row (clocks passed); placement and macros as tool items; every other check passes
+     - +43.642
+     - 0
+     - - / +3.009
+     - 0
+     - 0 router markers; drc passes
+     - 7,056.6
+   * - K41 again, 8 threads, routed without the timing ECO, threshold-voltage stage and final (``k41_notch_route``)
+     - final stage; the timing sign-off run was cut off with the machine
+     - +12.70 (stage's check, extracted)
+     - 0
+     - - / +3.04 (stage's check)
+     - 0
+     - 0 router violations; 4 slew violations in the stage's check
+     -

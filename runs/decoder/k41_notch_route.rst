@@ -66,7 +66,7 @@ What followed
   each pin over a Liberty slew or capacitance limit one flavour faster, the
   hold session leaves those drivers alone and takes back any hold swap
   that drives a pin over a limit, and the check session names the pins
-  (commit after 49d6970). Not yet run on a routed top.
+  (commit 6f05d68). Not yet run on a routed top.
 - ``DECODER_ECO`` is 0 and ``DECODER_CORES`` 8 by default, so that
   ``make top-final`` repeats K41.
 

@@ -88,3 +88,36 @@ Limits of this fix: it moves a leaf by one flavour step, about 10 ps at
 SS, so a register more than about 15 ps over the target keeps its miss;
 and TT, which the stage does not load, is not measured (it lay between SS
 and FF on K40f: 49.6 ps).
+
+Whole sign-off run on K40f with the port swaps (K40p)
+-----------------------------------------------------
+
+K40p is K40f's final database with the 7 swaps above, taken through the
+flow's final stage again (``do-finish``, ``do-gds``) with the views and
+GDS of the tile that K40f was built on (the 46 um notch before commit
+86d8bd4; ``-D tile_views=... -D tile_gds=...``, the variable that commit
+49d6970 adds). ``signoff run signoff/decoder.toml`` in full, without
+``--record``, about 68 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL decoder: 27 passed
+   FAIL clocks      pending/*: nothing fails under the pending row decoder:clocks: remove the row
+                    (all 33 port register skew and clock slew items pass)
+   OPEN placement, macros   the tool items (bounding boxes of the L tiles)
+   PASS slack       setup +43.642 ps, hold +3.009 ps
+   PASS electrical  19 of 19 items
+   PASS drc, lvs, routing, ir, power (87.454 mW), record (18 of 18 within
+        the record's tolerance), and the function and logic checks
+   cell area 7,056.6 um2
+
+So the clocks check passes on K40p, and its only failure is the stale
+pending row, which is now removed: with it removed, the same run would end
+in SIGNOFF OPEN, open only on the two tool items. ``make floorplan-check``
+still fails on K40p, on the 1.984 um SRAM halos of the old notch. The
+sign-off output was in the build folder of a machine that was then
+replaced; the figures above are those read from it then.
+
+The tool items were tried again with signoff 1.6d on K40f (``--only
+placement,macros``): the same failures as before (placement padding at 8
+tiles; 19,400 overlaps), so both rows stay.

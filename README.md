@@ -25,48 +25,50 @@ checks passed, the rest not applicable), with the figures of its run at
 commit 24ce04a; only the power figure moved, from 4.67302 to 4.67289 mW
 (runs/decoder/full_rebuild.rst).
 
-The top `decoder` was last built as run K40f (flow at commit 74b4488 up to
-the route; runs/decoder/notch_clock_tree.rst): die 731.61 x 190.08 um,
-40 um spine, the collar clock leaves legalized in their notch strips, each
-SRAM's clock pin on a buffer of its own, design repair at 20% margin after
-the tree and at global route (no overflow), detailed route with no marker.
-Its route then went through the timing ECO (`flow/decoder/eco_timing.tcl`:
-extracted wires, one register moved to a leaf, 41 clock nets split, 82
-slew and 408 hold buffers, the whole netlist routed again with no marker)
-and the hold swaps (`flow/decoder/eco_vt_hold.tcl`, commit b16d7d4: 24
-cells one threshold voltage slower, no wire changed), then the final
-stage (runs/decoder/eco_vt_hold.rst). Its whole sign-off run
-(`signoff run signoff/decoder.toml --record`) ends in SIGNOFF FAIL with 26
-checks passed:
+The top `decoder` has two recent builds.
 
-- setup and hold pass in every mode at every corner (setup +43.64 ps,
-  hold +3.01 ps at FF; K40f before the ECO: hold -13.6 ps);
-- electrical passes (K40f before the ECO: 8 pins over 320 ps at SS);
-- clocks: clock slew passes (before: 123 ps at 17 pins at TT); port
-  register skew is 62.745 ps at SS in func and mbist against 62.5 ps:
-  three port registers on one leaf net (clknet_leaf_107_clk_regs) arrive
-  0.25 ps too early;
-- drc, lvs, routing, ir, power, grid, sdc, constrained, exceptions and
-  every function and logic check pass;
+K40p is run K40f (flow at commit 74b4488 up to the route;
+runs/decoder/notch_clock_tree.rst: die 731.61 x 190.08 um, 40 um spine,
+collar clock leaves in their notch strips, design repair at 20% margin,
+detailed route with no marker), after the timing ECO
+(`flow/decoder/eco_timing.tcl`: 82 slew and 408 hold buffers, the whole
+netlist routed again with no marker), the hold swaps (24 cells one
+threshold voltage slower) and the port register skew swaps (7 clock leaf
+buffers LVT to RVT, `flow/decoder/eco_vt_hold.tcl` at commit 41911e8),
+each without a wire changed, then the final stage. Its whole sign-off run
+(`signoff run signoff/decoder.toml`, without `--record`;
+runs/decoder/port_skew_swaps.rst) passed 27 checks and failed only on a
+stale pending row for the clocks check, which passed (port register skew
+54.57 ps at SS against 62.5 ps in the stage's own check); that row is
+removed, so the same run now ends open on the two tool items alone:
+
+- setup and hold pass in every mode at every corner (setup +43.642 ps,
+  hold +3.009 ps);
+- electrical, clocks, drc, lvs, routing, ir, power (87.454 mW), record,
+  grid, sdc, constrained, exceptions and every function and logic check
+  pass;
 - placement and macros: the sign-off command compares bounding boxes, so
-  the instances in the tiles' notches fail; these are tool items, and the
-  project's own floorplan check shows nothing over a tile's L.
+  the instances in the tiles' notches fail; these are tool items (tried
+  again with signoff 1.6d, the same result), and the project's own
+  floorplan check shows nothing over a tile's L;
+- the project's floorplan check fails on the SRAM halo, 1.984 um on one
+  edge against 2 um, which the tile's 46.08 um notch (commit 86d8bd4)
+  mends.
 
-The tile's notch is 46.08 um high from commit 86d8bd4, so that each SRAM
-keeps its 2 um halo after its shift onto the M4 tracks
-(runs/decoder_tile/notch_height.rst): that tile signs off (SIGNOFF PASS,
-27 checks, setup +30.76 ps, hold +17.03 ps, in a checkout of commit
-9ad6a96 with the lock compared, not recorded), but the top has not yet
-been built on it. Its first top run (K41, flow at 9ad6a96: the clock tree
-stage moves registers off upper tree levels, splits clock nets over 50 ps
-at SS, and its repairs see 25 ps more hold uncertainty at the SRAM clock
-pins) reached global route with no overflow (setup +4.24 ps, hold +10.03
-ps on the estimate) and was stopped in detailed route so that the sign-off
-run above had the memory it needs (about 30 GB).
+K41 is the top rebuilt on that notch (runs/decoder/k41_notch_route.rst;
+flow at 9ad6a96 up to the route, 8 threads, no timing ECO): detailed route
+with no violation in 1 h 59 min, and after the threshold-voltage stage
+setup +12.70 ps and hold +3.04 ps with extracted wires, port register
+skew 50.99 ps at SS with no swap, but 4 pins over a Liberty slew limit.
+The stage now swaps the drivers of such pins one flavour faster (commit
+6f05d68), which has not yet run on a routed top. K41's final database was
+lost with its machine before any sign-off figure of it was read, so it
+has had no sign-off run. `make signoff` builds K41's flow (`DECODER_ECO`
+0, `DECODER_CORES` 8) with that stage.
 
 The static IR drop of the top, fed at the bumps, stays under the 1.8%
-limit: 1.43% on VDD and 1.50% on VSS in the run above, as in K40f's and
-K40e's. Every open item stands in signoff/pending.
+limit: 1.43% on VDD and 1.50% on VSS in K40f's whole sign-off run, as in
+K40e's; K40p's ir check passes. Every open item stands in signoff/pending.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
@@ -114,10 +116,16 @@ Known weaknesses, beside the open items in signoff/pending:
 - The global router gives no capacity over a tile on any layer, M7
   included, so every signal between the south edge and the spine uses a
   channel or a die end. Why M7 is closed there was not found.
-- On the top built so far each SRAM's halo is 1.984 um, not 2 um, on one
+- On K40f and K40p each SRAM's halo is 1.984 um, not 2 um, on one
   edge: the notch was exactly the SRAM's height plus two halos, and putting
   the SRAM's pins on the M4 tracks moved it by 16 nm. The tile's notch is
-  46.08 um high from commit 86d8bd4; the top has not been rebuilt on it.
+  46.08 um high from commit 86d8bd4; the floorplan check has not been run
+  on K41, the top built on it.
+- K41's threshold-voltage stage left 4 pins over a Liberty slew limit. The
+  stage's new slew swaps change one flavour step, about 10 ps of delay at
+  SS; a pin far over its limit, or one whose driver is already SLVT, would
+  keep its miss and need a stronger cell, which changes the footprint and
+  needs the ECO's route.
 - K40c's hold misses of about -320 ps at the shadow registers came from
   the wire into their clock gate: the tree hung the gate on a leaf buffer
   136 um away (263 ps of Elmore delay in sign-off's SPEF). Macro clusters
@@ -126,22 +134,24 @@ Known weaknesses, beside the open items in signoff/pending:
 - The scan shift through all 40 chains, the four-state reset check, the
   MBIST simulation (good SRAMs pass, a stuck cell in SRAM 5 is found) and
   flat timing across the hierarchy (every mode at SS and FF) pass on the
-  final netlists of both levels of the run above (`make checks`).
+  final netlists of both levels of K40f (`make checks`).
 
 The tile's figures come from its sign-off run on the rebuild with the flow
 at commit 5997bc1 (the same as at commit 24ce04a), the new notch's from
-commit 9ad6a96; the top's final database, its whole sign-off run and the
-project checks from run K40f with the flow at commit 74b4488 up to the
-route, the timing ECO as at commit 20c2b6d and the hold swaps and final
-stage at commit b16d7d4; the function figures of the top from commit
-d511d61.
+commit 9ad6a96; the top's project checks from run K40f with the flow at
+commit 74b4488 up to the route, the timing ECO as at commit 20c2b6d and the
+hold swaps and final stage at commit b16d7d4; K40p's whole sign-off run
+from that database with the port swaps of commit 41911e8 and the sign-off
+configuration of commit 49d6970; K41's figures from the flow at commit
+9ad6a96 up to the route and the threshold-voltage stage as at commit
+41911e8; the function figures of the top from commit d511d61.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top +43.64 ps, met in every mode | tile sign-off; top K40f after the ECO and hold swaps, whole sign-off run, runs/decoder/eco_vt_hold.rst |
-| hold at FF | 0 ps | tile +17.0 ps; top +3.01 ps in every mode | tile sign-off; top the same run |
+| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top +43.642 ps, met in every mode (K41: +12.70 ps in the stage's check) | tile sign-off; top K40p, whole sign-off run, runs/decoder/port_skew_swaps.rst; K41 runs/decoder/k41_notch_route.rst |
+| hold at FF | 0 ps | tile +17.0 ps; top +3.009 ps in every mode (K41: +3.04 ps in the stage's check) | tile sign-off; top the same runs |
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
@@ -154,7 +164,7 @@ d511d61.
 | top's own cells | about 16,000 | about 45,460 | synthesis of this session |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` (tile at 24ce04a, top at d511d61) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top not passed: SIGNOFF FAIL on port register skew (62.745 ps against 62.5 at SS), with placement and macros as tool items; every other check passes | build/signoff/NAME/report.json, runs/decoder/eco_vt_hold.rst |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top not passed: K40p's whole run failed only on the stale clocks pending row (now removed), with placement and macros as tool items; every other check passes | build/signoff/NAME/report.json, runs/decoder/port_skew_swaps.rst |
 
 ## Building and testing
 
