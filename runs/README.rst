@@ -84,6 +84,15 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 5,788.6
 
+   * - notch 46.08 um high, rebuilt on a new machine (``notch_height``)
+     - sign-off: PASS, recorded
+     - +30.8
+     - 0
+     - +47.4 / +17.0
+     - 0
+     - 0
+     - 5,788.6
+
 .. list-table:: Top ``decoder``
    :header-rows: 1
 

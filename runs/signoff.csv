@@ -18,15 +18,15 @@ decoder,wire_length_um,608582
 decoder_tile,bench_accept_cycles,24
 decoder_tile,bench_round_cycles,147
 decoder_tile,bench_weight_latency_cycles,12
-decoder_tile,cell_area_um2,5785.85
+decoder_tile,cell_area_um2,5788.64
 decoder_tile,core_area_um2,11056.8
 decoder_tile,die_area_um2,11566.3
 decoder_tile,excepted_endpoints,0
 decoder_tile,exceptions,4
-decoder_tile,hold_slack_ns,0.017041
+decoder_tile,hold_slack_ns,0.017033
 decoder_tile,period_ns,1.25
-decoder_tile,power_mw,4.67289
-decoder_tile,setup_slack_ns,0.033975
+decoder_tile,power_mw,4.68255
+decoder_tile,setup_slack_ns,0.030755
 decoder_tile,synth_cells,46037
 decoder_tile,timed_endpoints,13526
-decoder_tile,wire_length_um,221770
+decoder_tile,wire_length_um,220778

@@ -60,3 +60,25 @@ it (K41, flow at 9ad6a96) reached global route with no overflow (setup
 +4.24 ps, hold +10.03 ps on the global route's estimate) and was stopped
 in its detailed route, which together with the top's sign-off run would
 not have fitted in memory (``decoder/eco_vt_hold``).
+
+Recorded sign-off on a new machine
+----------------------------------
+
+The machine was replaced, and the tile was rebuilt from an empty build
+folder with the flow at commit 6f05d68 (tile flow unchanged since commit
+86d8bd4): ``make tile-final tile-abstract``, 8 threads, about 3 h 20 min
+with the detailed route. Global route printed ``global route: worst setup
+slack 45.0 ps, least to go on -20 ps``, and the detailed router converged
+in seven passes (15,010, 1,971, 1,508, 50, 2, 2 and 0 violations).
+``signoff run signoff/decoder_tile.toml --record --out
+build/signoff/decoder_tile`` (about 30 minutes here):
+
+.. code-block:: text
+
+   figures: ... synth_cells=46037 die_area_um2=11566 core_area_um2=11057 cell_area_um2=5788.6
+     wire_length_um=2.2078e+05 power_mw=4.6825 period_ns=1.25 setup_slack_ns=0.030755
+     hold_slack_ns=0.017033 timed_endpoints=13526 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS decoder_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The figures are those of the unrecorded run above, to the last digit, and
+are now in ``runs/signoff.csv``.

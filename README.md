@@ -18,12 +18,12 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off. The tile `decoder_tile` signs off: rebuilt from a clean
-build folder on a new machine with the flow at commit 5997bc1, its full
-`signoff run signoff/decoder_tile.toml --record` ends in SIGNOFF PASS (26
-checks passed, the rest not applicable), with the figures of its run at
-commit 24ce04a; only the power figure moved, from 4.67302 to 4.67289 mW
-(runs/decoder/full_rebuild.rst).
+Not signed off. The tile `decoder_tile` signs off: with the 46.08 um notch,
+rebuilt from an empty build folder on a new machine with the flow at
+commit 6f05d68, its full `signoff run signoff/decoder_tile.toml --record`
+ends in SIGNOFF PASS (26 checks passed, the rest not applicable): setup
++30.755 ps at SS, hold +17.033 ps at FF, 4.6825 mW
+(runs/decoder_tile/notch_height.rst).
 
 The top `decoder` has two recent builds.
 
@@ -136,9 +136,8 @@ Known weaknesses, beside the open items in signoff/pending:
   flat timing across the hierarchy (every mode at SS and FF) pass on the
   final netlists of both levels of K40f (`make checks`).
 
-The tile's figures come from its sign-off run on the rebuild with the flow
-at commit 5997bc1 (the same as at commit 24ce04a), the new notch's from
-commit 9ad6a96; the top's project checks from run K40f with the flow at
+The tile's figures come from its recorded sign-off run with the flow at
+commit 6f05d68; the top's project checks from run K40f with the flow at
 commit 74b4488 up to the route, the timing ECO as at commit 20c2b6d and the
 hold swaps and final stage at commit b16d7d4; K40p's whole sign-off run
 from that database with the port swaps of commit 41911e8 and the sign-off
@@ -150,7 +149,7 @@ configuration of commit 49d6970; K41's figures from the flow at commit
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +34.0 ps after routing; top +43.642 ps, met in every mode (K41: +12.70 ps in the stage's check) | tile sign-off; top K40p, whole sign-off run, runs/decoder/port_skew_swaps.rst; K41 runs/decoder/k41_notch_route.rst |
+| core clock, setup at SS | 1.25 ns | tile +30.8 ps after routing; top +43.642 ps, met in every mode (K41: +12.70 ps in the stage's check) | tile sign-off; top K40p, whole sign-off run, runs/decoder/port_skew_swaps.rst; K41 runs/decoder/k41_notch_route.rst |
 | hold at FF | 0 ps | tile +17.0 ps; top +3.009 ps in every mode (K41: +3.04 ps in the stage's check) | tile sign-off; top the same runs |
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
@@ -159,7 +158,7 @@ configuration of commit 49d6970; K41's figures from the flow at commit
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
-| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.29% (4.67 mW); top 1.43% VDD, 1.50% VSS (87.46 mW); at the tiles' pins with their own drop at most 1.23% | tile sign-off; top K40f sign-off after the ECO and hold swaps; runs/decoder/ir |
+| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.26% (4.68 mW, recorded run on the 46.08 um notch); top 1.43% VDD, 1.50% VSS (87.46 mW); at the tiles' pins with their own drop at most 1.23% | tile sign-off; top K40f sign-off after the ECO and hold swaps; runs/decoder/ir |
 | tile cells | about 26,000 | 46,037 | first synthesis |
 | top's own cells | about 16,000 | about 45,460 | synthesis of this session |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` (tile at 24ce04a, top at d511d61) |
