@@ -1,8 +1,8 @@
 DECODER_WORK = build/decoder
-# pinned: a run repeats exactly at a fixed thread count; 8 leaves the rest
-# of the machine to the tile's sign-off beside the top's detailed route
-# (K41: the detailed route took 1 h 59 min on 8 threads, in 20.4 GB)
-DECODER_CORES ?= 8
+# pinned: a run repeats exactly at a fixed thread count. 14 threads: the top
+# runs alone, after the tile (K41: the detailed route took 1 h 59 min on 8
+# threads, in 20.4 GB); its sign-off run waits for the route, for memory
+DECODER_CORES ?= 14
 DECODER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DECODER_TECH_LEF = $(DECODER_WORK)/platform/asap7_tech_overlap.lef
 DECODER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/decoder/config.mk \

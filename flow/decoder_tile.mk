@@ -1,7 +1,11 @@
 TILE_BUILD ?= build/decoder_tile
 TILE_RESULTS = $(TILE_BUILD)/results
 TILE_CONFIG = flow/decoder_tile/config.mk
-TILE_CORES ?= 8
+# pinned: a run repeats exactly at a fixed thread count. 14 threads: the
+# build folder starts empty on a new machine, and the tile is the top's
+# input, so it runs alone on all but one core (notch tile at 8 threads:
+# about 3 h 20 min from synthesis to the abstract views)
+TILE_CORES ?= 14
 TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/decoder_tile.json"))["files"]))')
 
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line;
