@@ -82,3 +82,23 @@ build/signoff/decoder_tile`` (about 30 minutes here):
 
 The figures are those of the unrecorded run above, to the last digit, and
 are now in ``runs/signoff.csv``.
+
+Rebuild at 14 threads
+---------------------
+
+The machine was replaced again, and the flow's thread counts are now
+pinned at 14 (commit d5f3de4), so that the tile, which the top waits for,
+runs alone on all but one core. ``make tile-final tile-abstract`` from an
+empty build folder took 31 minutes from synthesis to the abstract views
+(detailed route: 12 min 27 s elapsed, 2 h 23 min of processor time, peak
+16.4 GB). Global route again printed ``worst setup slack 45.0 ps``, and the
+detailed router's seven passes left the same counts as at 8 threads
+(15,010, 1,971, 1,508, 50, 2, 2 and 0 violations). The earlier rebuild's
+3 h 20 min was run at a low priority beside other work and is not a
+measure of the flow.
+
+``signoff run signoff/decoder_tile.toml --record --out
+build/signoff/decoder_tile`` (niced, beside the top's synthesis to
+detailed route, about 20 minutes) printed the same figures line and
+``SIGNOFF PASS decoder_tile: 26 passed``; ``runs/signoff.csv`` came out
+byte for byte as before.
