@@ -120,12 +120,15 @@ top-route: $(DECODER_WORK)/route.done
 # setup repair with extracted wires, the new and resized cells legalized and
 # their nets routed again; it reads the route's own result, kept as
 # 5_route_routed.odb, and writes 5_route_eco.odb; DECODER_ECO = 0 passes the
-# route's result through unchanged. It is off by default: on the 46.08 um
-# notch (K41) the route alone met setup (+12.70 ps at SS with extracted
-# wires) and the threshold-voltage swaps after it hold (+3.04 ps), where the
-# ECO took over two hours on this machine's cores and moved hold again with
-# its own route
-DECODER_ECO ?= 0
+# route's result through unchanged. It is on: on the 46.08 um notch the
+# route alone met setup (+12.70 ps at SS with extracted wires) and hold
+# after the threshold-voltage swaps (+3.04 ps), but sign-off read 73.66 ps of
+# clock slew at TT (limit 60) at 6 registers of one calibration word's gated
+# clock (K42), whose nine sinks span 95 um; only a wire change mends that
+# (the placement estimate of the final database puts the net at 46.9 ps at
+# SS, under the tree stage's 50 ps split limit), and the ECO splits such
+# nets with extracted wires
+DECODER_ECO ?= 1
 DECODER_ECO_HOLD_MARGIN ?= 10
 DECODER_ECO_SETUP_MARGIN ?= 5
 DECODER_ECO_CLOCK_SLEW ?= 50
