@@ -80,6 +80,22 @@ global_route -start_incremental
 # sets the slew) get a second driver (flow/decoder/clock_split.tcl); the
 # limit stands under sign-off's 60 ps at TT
 source flow/decoder/clock_split.tcl
+# the tree stage's own splits hold the names that clock_split gives
+# (clksplit_buf_N, clksplit_net_N): they take the prefix cts_ first, or the
+# first new buffer is not created (K42's ECO stopped there)
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[string match clksplit_buf_* [$inst getName]]} {
+    $inst rename cts_[$inst getName]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clksplit_net_* [$net getName]]} {
+    $net rename cts_[$net getName]
+  }
+}
+puts "eco_timing: $renamed split buffers of the tree stage renamed"
 puts "eco_timing: [clock_releaf] registers moved from upper tree levels to a leaf"
 puts "eco_timing: [clock_split $::env(ECO_CLOCK_SLEW_LIMIT) 4] clock nets split"
 
