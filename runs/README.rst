@@ -361,3 +361,11 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router violations; 4 slew violations in the stage's check
      -
+   * - K42, K41's flow at 14 threads with the stage's slew swaps (``k42_route_signoff``)
+     - whole sign-off run: clocks fails (73.66 ps of clock slew at TT on one gated calibration clock, limit 60); placement and macros as tool items; every other check passes; floorplan check passes
+     - +12.704
+     - 0
+     - - / +3.04
+     - 0
+     - 0 router violations; drc passes
+     - 7,088.3
