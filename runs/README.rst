@@ -369,3 +369,11 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router violations; drc passes
      - 7,088.3
+   * - K43, K42's route with the timing ECO (29 clock nets split, 122 slew and 173 hold buffers), 1 hold swap, final (``k43_eco_signoff``)
+     - whole sign-off run: SIGNOFF OPEN, only placement and macros (tool items) open; clocks, slack, electrical, drc and every other check pass; floorplan check passes
+     - +14.949
+     - 0
+     - - / +3.832
+     - 0
+     - 0 router markers; drc passes
+     - 7,119.6

@@ -2,19 +2,19 @@ name,figure,value
 decoder,bench_accept_cycles,24
 decoder,bench_round_cycles,147
 decoder,bench_weight_latency_cycles,12
-decoder,cell_area_um2,7088.33
+decoder,cell_area_um2,7119.6
 decoder,core_area_um2,137075
 decoder,die_area_um2,139064
 decoder,excepted_endpoints,12738
 decoder,exceptions,15
-decoder,hold_slack_ns,0.00304
+decoder,hold_slack_ns,0.003832
 decoder,max_delays_ns,1.25
 decoder,period_ns,1.25
-decoder,power_mw,87.5297
-decoder,setup_slack_ns,0.012704
+decoder,power_mw,87.5388
+decoder,setup_slack_ns,0.014949
 decoder,synth_cells,45460
 decoder,timed_endpoints,55686
-decoder,wire_length_um,619041
+decoder,wire_length_um,619445
 decoder_tile,bench_accept_cycles,24
 decoder_tile,bench_round_cycles,147
 decoder_tile,bench_weight_latency_cycles,12

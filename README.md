@@ -18,57 +18,50 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off. The tile `decoder_tile` signs off: with the 46.08 um notch,
-rebuilt from an empty build folder on a new machine with the flow at
-commit 6f05d68, its full `signoff run signoff/decoder_tile.toml --record`
-ends in SIGNOFF PASS (26 checks passed, the rest not applicable): setup
-+30.755 ps at SS, hold +17.033 ps at FF, 4.6825 mW
+Not signed off: the tile signs off, and the top ends SIGNOFF OPEN with only
+two items open, both where the sign-off command cannot judge an L-shaped
+hardened block (signoff/pending).
+
+The tile `decoder_tile` (46.08 um notch) signs off: its full
+`signoff run signoff/decoder_tile.toml --record` ends in SIGNOFF PASS (26
+checks passed, the rest not applicable): setup +30.755 ps at SS, hold
++17.033 ps at FF, 4.6825 mW, IR drop 0.26%. It was built from an empty
+build folder with the flow at commit d5f3de4 (14 threads), and its figures
+equal those of the earlier build at 8 threads to the last digit
 (runs/decoder_tile/notch_height.rst).
 
-The top `decoder` has two recent builds.
+The top `decoder` is run K43 (runs/decoder/k43_eco_signoff.rst): built
+from synthesis with the flow at commit d5f3de4 up to the route (K42,
+runs/decoder/k42_route_signoff.rst), then the timing ECO, the
+threshold-voltage stage and the final stage at commit 17729ac, 14 threads.
+Its whole `signoff run signoff/decoder.toml --record` ends in SIGNOFF OPEN:
 
-K40p is run K40f (flow at commit 74b4488 up to the route;
-runs/decoder/notch_clock_tree.rst: die 731.61 x 190.08 um, 40 um spine,
-collar clock leaves in their notch strips, design repair at 20% margin,
-detailed route with no marker), after the timing ECO
-(`flow/decoder/eco_timing.tcl`: 82 slew and 408 hold buffers, the whole
-netlist routed again with no marker), the hold swaps (24 cells one
-threshold voltage slower) and the port register skew swaps (7 clock leaf
-buffers LVT to RVT, `flow/decoder/eco_vt_hold.tcl` at commit 41911e8),
-each without a wire changed, then the final stage. Its whole sign-off run
-(`signoff run signoff/decoder.toml`, without `--record`;
-runs/decoder/port_skew_swaps.rst) passed 27 checks and failed only on a
-stale pending row for the clocks check, which passed (port register skew
-54.57 ps at SS against 62.5 ps in the stage's own check); that row is
-removed, so the same run now ends open on the two tool items alone:
+- 27 checks pass, among them setup (+14.949 ps at SS) and hold
+  (+3.832 ps at FF) in every mode at every corner, clocks (clock slew
+  46.214 ps at TT against 60; port register skew 50.23 ps at SS against
+  62.5), electrical, drc, lvs, routing, ir (1.43% on VDD, 1.50% on VSS),
+  power (87.539 mW) and every function and logic check;
+- placement and macros are open as tool items: the command takes each tile
+  as its bounding box, so the cells and SRAMs in the tiles' notches fail
+  its padding and overlap tests (tried again with signoff 1.6d on K40f and
+  K42: the same result). The project's floorplan check stands in and
+  passes on K43 (51,501 checks: nothing over a tile's L, each SRAM with its
+  2 um halo inside its notch).
 
-- setup and hold pass in every mode at every corner (setup +43.642 ps,
-  hold +3.009 ps);
-- electrical, clocks, drc, lvs, routing, ir, power (87.454 mW), record,
-  grid, sdc, constrained, exceptions and every function and logic check
-  pass;
-- placement and macros: the sign-off command compares bounding boxes, so
-  the instances in the tiles' notches fail; these are tool items (tried
-  again with signoff 1.6d, the same result), and the project's own
-  floorplan check shows nothing over a tile's L;
-- the project's floorplan check fails on the SRAM halo, 1.984 um on one
-  edge against 2 um, which the tile's 46.08 um notch (commit 86d8bd4)
-  mends.
+K42, the same build without the timing ECO, failed only clocks: 6
+registers on one calibration word's gated clock read 73.66 ps of clock
+slew at TT, set by a 95 um wire that the placement estimate had put under
+the tree stage's split limit. The ECO split that net with extracted wires,
+and it is on in the flow again (commit 0900626).
 
-K41 is the top rebuilt on that notch (runs/decoder/k41_notch_route.rst;
-flow at 9ad6a96 up to the route, 8 threads, no timing ECO): detailed route
-with no violation in 1 h 59 min, and after the threshold-voltage stage
-setup +12.70 ps and hold +3.04 ps with extracted wires, port register
-skew 50.99 ps at SS with no swap, but 4 pins over a Liberty slew limit.
-The stage now swaps the drivers of such pins one flavour faster (commit
-6f05d68), which has not yet run on a routed top. K41's final database was
-lost with its machine before any sign-off figure of it was read, so it
-has had no sign-off run. `make signoff` builds K41's flow (`DECODER_ECO`
-0, `DECODER_CORES` 8) with that stage.
-
-The static IR drop of the top, fed at the bumps, stays under the 1.8%
-limit: 1.43% on VDD and 1.50% on VSS in K40f's whole sign-off run, as in
-K40e's; K40p's ir check passes. Every open item stands in signoff/pending.
+`make checks` passes on K43's final netlists and database: the four-state
+reset check, SLVT share (top 22.44%, tile 0.01%), the scan shift through
+all 40 chains, flat timing across the hierarchy in every mode at SS and FF
+(worst hold +0.4 ps in func and mbist at FF, +2.5 ps in shift), the IR maps
+of the eight tile placements (runs/decoder/ir: at most 1.14% on VDD and
+1.25% on VSS with the tile's own drop added), the MBIST simulation of the
+netlist (good SRAMs pass, a stuck cell in SRAM 5 is found) and the
+floorplan check.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
@@ -99,9 +92,9 @@ Known weaknesses, beside the open items in signoff/pending:
 - The timing ECO cannot patch the routed top incrementally: the detailed
   router routes every net again, so the ECO routes the whole netlist in
   detail, along the route stage's guides for every net it did not change
-  (the clock wires keep their topology). On K40f that took 1 h 54 min on
-  14 threads, and moved hold from +10.0 ps in the ECO's session to -7.9 ps
-  after its route; the hold swaps that follow change no wire.
+  (the clock wires keep their topology). On K43 that took 46 minutes on 14
+  threads, and hold went from +10 ps margin in the ECO's session to
+  -0.32 ps after its route; one hold swap that follows changes no wire.
 - Each SRAM's clock buffer stands in its notch strip, up to 110 um from the
   level-4 buffer that drives it: on K40f that wire takes 75 to 95 ps at FF,
   so the SRAM is clocked late against the registers that write it, and
@@ -116,54 +109,46 @@ Known weaknesses, beside the open items in signoff/pending:
 - The global router gives no capacity over a tile on any layer, M7
   included, so every signal between the south edge and the spine uses a
   channel or a die end. Why M7 is closed there was not found.
-- On K40f and K40p each SRAM's halo is 1.984 um, not 2 um, on one
-  edge: the notch was exactly the SRAM's height plus two halos, and putting
-  the SRAM's pins on the M4 tracks moved it by 16 nm. The tile's notch is
-  46.08 um high from commit 86d8bd4; the floorplan check has not been run
-  on K41, the top built on it.
-- K41's threshold-voltage stage left 4 pins over a Liberty slew limit. The
-  stage's new slew swaps change one flavour step, about 10 ps of delay at
-  SS; a pin far over its limit, or one whose driver is already SLVT, would
-  keep its miss and need a stronger cell, which changes the footprint and
-  needs the ECO's route.
+- The threshold-voltage stage mends a Liberty slew or capacitance miss by
+  one flavour step of its driver (about 10 ps of delay at SS); on K42 that
+  cleared all four pins, but a pin far over its limit, or one whose driver
+  is already SLVT, would keep its miss and need the ECO's route.
+- The placement estimate that the tree stage reads puts some clock nets
+  well under their routed slew (on K42 the worst at 46.9 ps at SS against
+  73.66 ps routed at TT), so the top relies on the timing ECO's split with
+  extracted wires; without it (K42) clocks fails.
+- Flat timing leaves little hold margin at FF: +0.4 ps in func and mbist
+  on K43, against +3.832 ps in sign-off's hierarchical timing.
 - K40c's hold misses of about -320 ps at the shadow registers came from
   the wire into their clock gate: the tree hung the gate on a leaf buffer
   136 um away (263 ps of Elmore delay in sign-off's SPEF). Macro clusters
   of at most 20 um put the gate next to its leaf from K40d on
   (runs/decoder/clock_clusters_grt_repair.rst).
-- The scan shift through all 40 chains, the four-state reset check, the
-  MBIST simulation (good SRAMs pass, a stuck cell in SRAM 5 is found) and
-  flat timing across the hierarchy (every mode at SS and FF) pass on the
-  final netlists of both levels of K40f (`make checks`).
-
 The tile's figures come from its recorded sign-off run with the flow at
-commit 6f05d68; the top's project checks from run K40f with the flow at
-commit 74b4488 up to the route, the timing ECO as at commit 20c2b6d and the
-hold swaps and final stage at commit b16d7d4; K40p's whole sign-off run
-from that database with the port swaps of commit 41911e8 and the sign-off
-configuration of commit 49d6970; K41's figures from the flow at commit
-9ad6a96 up to the route and the threshold-voltage stage as at commit
-41911e8; the function figures of the top from commit d511d61.
+commit d5f3de4; the top's sign-off figures and project checks from run K43
+(flow at commit d5f3de4 up to the route, ECO, threshold-voltage and final
+stages at commit 17729ac); the function figures of the top from commit
+d511d61.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +30.8 ps after routing; top +43.642 ps, met in every mode (K41: +12.70 ps in the stage's check) | tile sign-off; top K40p, whole sign-off run, runs/decoder/port_skew_swaps.rst; K41 runs/decoder/k41_notch_route.rst |
-| hold at FF | 0 ps | tile +17.0 ps; top +3.009 ps in every mode (K41: +3.04 ps in the stage's check) | tile sign-off; top the same runs |
+| core clock, setup at SS | 1.25 ns | tile +30.755 ps; top +14.949 ps, met in every mode | tile sign-off (flow at d5f3de4); top K43 whole sign-off run (17729ac), runs/decoder/k43_eco_signoff.rst |
+| hold at FF | 0 ps | tile +17.033 ps; top +3.832 ps in every mode (flat across the hierarchy: +0.4 ps) | the same runs; `make flat-timing` on K43 |
 | `round_cycles` | at most 256 | 147 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
-| SLVT share | at most 28% of cells | tile 0.0%; top 22.77% (final netlists, K40f after the ECO) | `scripts/vt_share.py` |
+| SLVT share | at most 28% of cells | tile 0.01%; top 22.44% (final netlists of K43 and of the tile at d5f3de4) | `scripts/vt_share.py` (`make vt-share`) |
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
-| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.26% (4.68 mW, recorded run on the 46.08 um notch); top 1.43% VDD, 1.50% VSS (87.46 mW); at the tiles' pins with their own drop at most 1.23% | tile sign-off; top K40f sign-off after the ECO and hold swaps; runs/decoder/ir |
+| static IR drop | 0.6% tile share, 1.8% top share, at the workload's power | tile 0.26% (4.68 mW); top 1.43% VDD, 1.50% VSS (87.54 mW); at the tiles' pins with their own drop at most 1.14% VDD, 1.25% VSS | tile sign-off; top K43 sign-off; runs/decoder/ir (`make ir-maps` on K43) |
 | tile cells | about 26,000 | 46,037 | first synthesis |
-| top's own cells | about 16,000 | about 45,460 | synthesis of this session |
+| top's own cells | about 16,000 | 45,460 | top synthesis (`synth_cells`, runs/signoff.csv) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 28 and 17 | `signoff --only mutants` (tile at 24ce04a, top at d511d61) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top not passed: K40p's whole run failed only on the stale clocks pending row (now removed), with placement and macros as tool items; every other check passes | build/signoff/NAME/report.json, runs/decoder/port_skew_swaps.rst |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top SIGNOFF OPEN: 27 checks pass, placement and macros open as tool items (the project's floorplan check passes) | build/signoff/NAME/report.json; runs/decoder/k43_eco_signoff.rst (K43, 17729ac) |
 
 ## Building and testing
 
@@ -189,12 +174,12 @@ database). It takes several hours. Other targets:
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-final`, `make top-final` | a level to GDS |
-| `make top-eco` | the timing ECO on the routed top (between route and final), which passes the route through unless `DECODER_ECO=1` |
+| `make top-eco` | the timing ECO on the routed top (between route and final); `DECODER_ECO=0` passes the route through unchanged |
 | `make floorplan-check` | the top's floorplan rules on its final database, then once on a copy with a cell moved onto a tile's L, where the check must fail |
 | `make views` | the hand-off views in build/views/ |
 
 Results go to `build/`, which may be a link to a cache folder. The flows
-run at pinned thread counts (`TILE_CORES` 8, `DECODER_CORES` 8), and a run
+run at pinned thread counts (`TILE_CORES` 14, `DECODER_CORES` 14), and a run
 repeats exactly only at the same counts.
 
 ## Tools
