@@ -119,5 +119,7 @@ the tile's recorded sign-off output (about 20 minutes):
 The IR maps (runs/decoder/ir/summary.txt) put the worst tile placement at
 1.14% on VDD (u_tile3) and 1.25% on VSS (u_tile6), the top run's drop at
 the tile's pins plus the tile's own. Flat hold at FF, +0.4 ps, is 3.4 ps
-under sign-off's hierarchical +3.832 ps: the tile's hold inside the block
-reads worse in the flat netlist, as expected, and still meets.
+under sign-off's hierarchical +3.832 ps. The worst flat hold path (func,
+FF) runs from the input port ``scan_in[4]`` to
+``u_tile1/u_pair_fifo/store_q[7][25]``, a register inside a tile, which
+the hierarchical run sees only through the tile's timing view; it meets.
