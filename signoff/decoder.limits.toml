@@ -81,3 +81,7 @@ max = 24
 [[goal]]
 figure = "bench_max_weight_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 139100

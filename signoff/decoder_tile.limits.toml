@@ -23,3 +23,7 @@ uncertainty_ns = [0.010, 0.040]
 [power]
 corner = "SS"
 workload = "test=burst_workload"
+
+[[goal]]
+figure = "die_area_um2"
+max = 11600
