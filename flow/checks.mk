@@ -18,9 +18,9 @@ IR_MAPS_DATABASE ?= $(DECODER_RESULTS)/6_final.odb
 IR_MAPS_TILE_LEF ?= build/decoder_tile/abstract/decoder_tile.lef
 IR_MAPS_OUT ?= runs/decoder/ir
 
-.PHONY: checks xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist floorplan-check
+.PHONY: checks xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist floorplan-check clock-pins
 
-checks: xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist floorplan-check
+checks: xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist floorplan-check clock-pins
 
 # four-state simulation out of reset, on the RTL and on the netlists unless
 # XCHECK_NETLISTS is empty
@@ -82,3 +82,17 @@ floorplan-check:
 	  > $(FLOORPLAN_CHECK_OUT)/bad.log 2>&1; status=$$?; grep 'over the L' $(FLOORPLAN_CHECK_OUT)/bad.log | head -2; \
 	  if [ $$status -eq 0 ]; then echo "floorplan-check: the check passed a cell moved onto a tile's L"; exit 1; fi
 	rm -f $(FLOORPLAN_CHECK_OUT)/bad.odb
+
+# slew at every tile clock pin at TT, held to the kit's clock slew limit, and
+# the arrival of each SRAM and tile against its registers at SS and FF
+CLOCK_PINS_OUT ?= build/clock_pins
+clock-pins:
+	@mkdir -p $(CLOCK_PINS_OUT); failed=0; \
+	for corner in TT SS FF; do \
+	  CLOCK_PINS_CORNER=$$corner CLOCK_PINS_TOP_OUT=$(CHECKS_TOP_OUT) sta -no_init -no_splash -exit scripts/clock_pins.tcl \
+	    > $(CLOCK_PINS_OUT)/$$corner.log 2>&1; status=$$?; \
+	  grep -h '^clock_pins: worst\|^CLOCK PINS' $(CLOCK_PINS_OUT)/$$corner.log || echo "$$corner: no result, see $(CLOCK_PINS_OUT)/$$corner.log"; \
+	  if [ $$corner = TT ] && [ $$status -ne 0 ]; then failed=1; fi; \
+	  if [ $$corner != TT ] && ! grep -q '^clock_pins: worst' $(CLOCK_PINS_OUT)/$$corner.log; then failed=1; fi; \
+	done; \
+	test $$failed -eq 0

@@ -42,10 +42,10 @@ DECODER_PLACE_INPUTS = $(DECODER_RESULTS)/2_floorplan.odb $(call decoder_setting
 
 DECODER_CTS_INPUTS = $(DECODER_RESULTS)/3_place.odb $(call decoder_settings,cts) flow/decoder/cts_pre.tcl \
   flow/decoder/post_cts.tcl flow/decoder/notch_cells.tcl flow/decoder/floorplan_util.tcl flow/decoder/flow.sdc \
-  flow/decoder/scan_restitch.tcl flow/decoder/clock_split.tcl \
+  flow/decoder/scan_restitch.tcl flow/decoder/clock_split.tcl flow/decoder/clock_balance.tcl \
   constraints/decoder/func.sdc
 DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route) flow/decoder/route_fill.tcl flow/decoder/fill_util.tcl \
-  flow/decoder/global_route_pre.tcl flow/decoder/global_route_stage.tcl
+  flow/decoder/global_route_pre.tcl flow/decoder/global_route_stage.tcl flow/decoder/global_route_post.tcl
 DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) flow/decoder/final_report_pre.tcl \
   $(wildcard build/decoder_tile/results/6_final.gds)
 

@@ -151,6 +151,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/decoder/global_route_stage.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/decoder/global_route_post.tcl
 
 # detailed route and fill
 # the fill step gets no cells (FILL_CELLS is empty on the flow's command line)

@@ -39,8 +39,10 @@ if {$markers > 0 && [llength $nets] == 0} {
 
 set_thread_count $::env(ECO_THREADS)
 source $platform/setRC.tcl
-# without the flow's global-route reserve, as in eco_timing.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+# without the flow's global-route reserve, but with M8 at no capacity on
+# top, so that M7 crosses the tiles (global route stage)
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M8 1.0
 
 global_route -start_incremental
 foreach net $nets {
@@ -50,6 +52,7 @@ foreach net $nets {
   }
 }
 global_route -end_incremental -allow_congestion
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
 set left [regexp -all {violation type:} [read [set file [open $::env(ECO_OUT).drc.rpt]]]]
 close $file

@@ -72,8 +72,10 @@ foreach inst [$block getInsts] {
 # route stage, so that its topology, and the parasitics the repair was sized
 # for, stay (a first version routed the whole netlist globally again, which
 # moved the clock wires and left hold at -57.8 ps after a repair to +10 ps)
-set_routing_layers -signal M2-M7 -clock M4-M7
+# M8 at no capacity on top, so that M7 crosses the tiles (global route stage)
+set_routing_layers -signal M2-M8 -clock M4-M8
 source flow/decoder/global_route_pre.tcl
+set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
 # clock nets whose register clock pins read more than the limit (in ps, at
 # the slow corner, which reads within 3% of the typical one where the wire
@@ -184,6 +186,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_timing: wires of $removed signal nets removed"
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
 
 foreach inst [$block getInsts] {

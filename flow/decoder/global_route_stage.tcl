@@ -7,8 +7,15 @@ set ::env(CAP_MARGIN) $::env(DECODER_REPAIR_MARGIN)
 
 # the clock nets take the upper layers, whose resistance is 12 to 20 ohm/um
 # against 36 to 46 on M2 and M3; the tree was built for M5 wires
-# (flow/decoder/cts_pre.tcl)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+# (flow/decoder/cts_pre.tcl).
+# The global router copies a block's obstruction on the layer just under its
+# top layer onto the top layer, so with M7 on top it gave no M7 over any tile,
+# whose obstructions reach M6. It gets M8 as its top layer at no capacity
+# instead, so signals still end on M7. The detailed router reads its layers
+# from the same setting, and flow/decoder/global_route_post.tcl sets M7 back
+# before the database is written.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock M4-M8
+set_global_routing_layer_adjustment M8 1.0
 
 # The stage repairs design and timing with the global route's parasitics and
 # legalizes after each repair with detailed_placement and no arguments. The

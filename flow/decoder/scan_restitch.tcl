@@ -1,10 +1,9 @@
-# the chains of scan_stitch.tcl keep their flops, their ends and their tails,
-# and are reordered once the tree is built so that neighbours share a leaf
-# buffer: a chain that wandered between the gated shadow registers, about
-# 100 ps early, and the free ones asked for 11,000 hold buffers on its shift
-# paths. Each clock gate's flops form one run, and each run goes out from the
-# scan ports and back along its leaf clusters, so the chain still ends at its
-# port.
+# the chains of scan_stitch.tcl are stitched again once the tree is built,
+# so that neighbours share a leaf buffer: a chain that wandered between the
+# gated shadow registers, about 100 ps early, and the free ones asked for
+# 11,000 hold buffers on its shift paths. Each clock gate's flops form one
+# run, and each run goes out from the scan ports and back along its leaf
+# clusters, so the chain still ends at its port.
 set block [ord::get_db_block]
 
 proc is_buffer {inst} {
@@ -106,17 +105,17 @@ proc out_and_back {clusters turn} {
   return $ordered
 }
 
-for {set port 32} {$port < 40} {incr port} {
-  set head_net [[$block findBTerm "scan_in\[$port\]"] getNet]
+# walks a chain from its scan input: the net of its first scan input, its
+# flops in order and its tail
+proc walk_chain {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
   set tail_buffer [$block findInst scan_out_buffer_$port]
   if {$tail_buffer eq "NULL"} {
     error "scan chain $port has no scan_out_buffer_$port"
   }
   set tail_net [[$tail_buffer findITerm A] getNet]
-
-  # walk the chain from its scan input
   set flops {}
-  set net $head_net
   set first_input ""
   while {$net ne $tail_net} {
     set input [next_scan_input $net]
@@ -133,37 +132,89 @@ for {set port 32} {$port < 40} {incr port} {
       error "scan chain $port does not reach scan_out_buffer_$port"
     }
   }
-  set head_net [$first_input getNet]
-  set tail [lindex $flops end]
+  return [list [$first_input getNet] $flops]
+}
 
-  # clusters by leaf clock net, runs by clock gate
+proc centre_y {flops} {
+  set sum 0
+  foreach flop $flops {
+    incr sum [lindex [$flop getLocation] 1]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+# The chains of one clock share out their flops again by whole leaf
+# clusters, in bands by height as the placement's chains were, so that a
+# leaf's flops sit in one chain and a chain changes leaf only between
+# clusters. On K43 the chains cut the leaves at their band edges: 779 of the
+# 8,548 hops went between flops on different leaves, and 576 hold buffers
+# stood on them. Each chain keeps its ports and its tail, which is no
+# synchronizer's first stage.
+foreach {first count} {32 5 37 3} {
+  set heads {}
+  set tails {}
+  set total 0
   set clusters {}
-  foreach flop [lrange $flops 0 end-1] {
-    set clock [$flop findITerm CLK]
-    dict lappend clusters [list [clock_domain $clock] [[$clock getNet] getName]] $flop
-  }
-  set domains {}
-  dict for {key members} $clusters {
-    dict lappend domains [lindex $key 0] $members
-  }
-  set turn [port_x "scan_out\[$port\]"]
-  set ordered {}
-  foreach domain [lsort [dict keys $domains]] {
-    lappend ordered {*}[out_and_back [dict get $domains $domain] $turn]
-  }
-  lappend ordered $tail
-  if {[llength $ordered] != [llength $flops]} {
-    error "scan chain $port: [llength $ordered] flops reordered of [llength $flops]"
+  for {set port $first} {$port < $first + $count} {incr port} {
+    lassign [walk_chain $port] head flops
+    lappend heads $head
+    lappend tails [lindex $flops end]
+    incr total [llength $flops]
+    foreach flop [lrange $flops 0 end-1] {
+      set clock [$flop findITerm CLK]
+      dict lappend clusters [list [clock_domain $clock] [[$clock getNet] getName]] $flop
+    }
   }
 
-  set previous $head_net
-  foreach flop $ordered {
-    set input [$flop findITerm SI]
-    $input disconnect
-    $input connect $previous
-    set previous [[$flop findITerm QN] getNet]
+  set keyed {}
+  dict for {key members} $clusters {
+    lappend keyed [list [centre_y $members] $key]
   }
-  puts "scan chain $port: [llength $ordered] flops in [dict size $clusters] leaf clusters under [dict size $domains] clock domains"
+  set keyed [lsort -integer -index 0 $keyed]
+  set shares {}
+  set share [dict create]
+  set taken 0
+  set chain 0
+  foreach entry $keyed {
+    set key [lindex $entry 1]
+    set members [dict get $clusters $key]
+    # a cluster goes to the next chain once this one holds its share
+    set target [expr {($chain + 1) * ($total - $count) / $count}]
+    if {$chain < $count - 1 && $taken > 0 && $taken + [llength $members] / 2 > $target} {
+      lappend shares $share
+      set share [dict create]
+      incr chain
+    }
+    dict set share $key $members
+    incr taken [llength $members]
+  }
+  lappend shares $share
+  while {[llength $shares] < $count} {
+    lappend shares [dict create]
+  }
+
+  for {set index 0} {$index < $count} {incr index} {
+    set port [expr {$first + $index}]
+    set domains {}
+    dict for {key members} [lindex $shares $index] {
+      dict lappend domains [lindex $key 0] $members
+    }
+    set turn [port_x "scan_out\[$port\]"]
+    set ordered {}
+    foreach domain [lsort [dict keys $domains]] {
+      lappend ordered {*}[out_and_back [dict get $domains $domain] $turn]
+    }
+    lappend ordered [lindex $tails $index]
+
+    set previous [lindex $heads $index]
+    foreach flop $ordered {
+      set input [$flop findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    puts "scan chain $port: [llength $ordered] flops in [dict size [lindex $shares $index]] leaf clusters under [dict size $domains] clock domains"
+  }
 }
 
 # buffers left driving nothing once their scan input moved
