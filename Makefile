@@ -26,28 +26,19 @@ top-early: top-synth
 	$(SIGNOFF) run signoff/decoder.toml --early $(DECODER_RESULTS)/1_2_yosys.v --out build/signoff_early/decoder
 
 # every level from its sources to GDS, then the sign-off command and the
-# project's own checks; each step runs even when one before it failed
+# project's own checks; each step runs even when one before it failed. The
+# sign-off runs renew runs/signoff.csv (SIGNOFF_RECORD empty leaves it).
+SIGNOFF_RECORD ?= --record
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory tile-final tile-abstract || failed=1; \
-	$(SIGNOFF) run signoff/decoder_tile.toml --out build/signoff/decoder_tile || failed=1; \
+	$(SIGNOFF) run signoff/decoder_tile.toml $(SIGNOFF_RECORD) --out build/signoff/decoder_tile || failed=1; \
 	$(MAKE) --no-print-directory top-final || failed=1; \
-	$(SIGNOFF) run signoff/decoder.toml --out build/signoff/decoder || failed=1; \
+	$(SIGNOFF) run signoff/decoder.toml $(SIGNOFF_RECORD) --out build/signoff/decoder || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	test $$failed -eq 0
 
-# hand-off views from the signed-off layouts
-VIEWS = build/views
-views:
-	mkdir -p $(VIEWS)/decoder_tile $(VIEWS)/decoder
-	cp build/decoder_tile/abstract/decoder_tile.lef build/decoder_tile/abstract/decoder_tile_*.lib $(VIEWS)/decoder_tile/
-	cp build/decoder_tile/results/6_final.gds $(VIEWS)/decoder_tile/decoder_tile.gds
-	cp $(DECODER_RESULTS)/6_final.gds $(VIEWS)/decoder/decoder.gds
-	for level in decoder_tile decoder; do \
-	  cp build/signoff/$$level/layout/final.v $(VIEWS)/$$level/$$level.v && \
-	  for corner in SS TT FF; do cp build/signoff/$$level/parasitics/$$corner.spef $(VIEWS)/$$level/$$level.$$corner.spef; done && \
-	  cp constraints/$$level/*.sdc $(VIEWS)/$$level/ || exit 1; \
-	done
+# hand-off views from the signed-off layouts: flow/views.mk
 
 ci:
 	bash .ci/run
