@@ -25,17 +25,9 @@ foreach file [list $netlist $spef $macro_lib $tile_lib constraints/decoder/func.
   }
 }
 
-# the corner's libraries, every threshold flavour
-foreach vt {LVT RVT SLVT} {
-  foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    set lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_[format $name $vt $corner]
-    if {![file readable $lib]} {
-      fail "missing $lib"
-    }
-    read_liberty $lib
-  }
-}
+# libraries of the corner
+source scripts/corner_libraries.tcl
+read_corner_libraries $corner
 read_liberty $macro_lib
 read_liberty $tile_lib
 read_verilog $netlist
