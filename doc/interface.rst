@@ -177,10 +177,34 @@ A reset of one domain alone changes only the ports of that domain.
    * - ``trst_n`` low
      - ``tms`` and ``tdi`` are ignored and the TAP is held in
        Test-Logic-Reset.
+   * - ``rst_n`` low with ``test_mode`` at 1
+     - ``rst_n`` bypasses the reset synchronizer. ``ro_ready`` and
+       ``pr_valid`` are 0 while ``rst_n`` is low, and the core takes the
+       reset only at a rising edge of ``clk`` at which ``rst_n`` is low, so
+       a pulse that spans no rising edge resets nothing. The synchronizer
+       still sees such a pulse, so ``test_mode`` must stay at 1 for two
+       more ``clk`` cycles after ``rst_n`` rises.
 
 Inside the tile, ``rst_n`` is synchronous. From the first rising edge of
 ``clk`` at which it is low, ``wl_ready``, ``pr_valid``, ``st_busy`` and
 ``st_overrun`` are 0.
+
+Pair stream
+-----------
+
+Each tile's pairs reach ``pr_*`` in the order in which the tile made them.
+When pairs of several tiles are waiting, the collector takes one pair a
+cycle, from the tiles in cyclic order of tile number, starting with the tile
+after the one it took last and passing over tiles with no pair waiting. It
+makes its choice one cycle ahead and keeps it while its 16-entry FIFO is
+full, so a tile whose pair arrives in that time waits for its next turn. A
+waiting tile is therefore taken after at most seven pairs of other tiles,
+and within eight cycles in which the FIFO has room. While ``pr_ready`` is
+high and pairs are waiting, one pair leaves in every cycle.
+
+For example, with pairs of tiles 1, 2 and 6 waiting and tile 5 taken last,
+the next pairs come from tiles 6, 1, 2, 6, 1, 2 and so on, until a tile has
+no more.
 
 Register map
 ------------
@@ -321,7 +345,20 @@ Requests that meet
      - the core lowers ``ro_ready`` at the next round boundary of every
        patch and copies once the weight pipeline is empty
    * - status snapshot against a counter update in the same cycle
-     - the snapshot holds the value before the update
+     - every status value is copied in one core cycle, and a counter
+       updated in that cycle is copied with its value before the update.
+       The update stays in the counter and is seen by the next snapshot, so
+       no event is lost or counted twice. The cycle lies between the
+       command's data phase and the acknowledge, so SNAP_PAIRS counts every
+       pair taken on ``pr_*`` before the command and none taken after
+       STATUS shows the snapshot complete
+   * - pairs of several tiles waiting in the same cycle
+     - taken one a cycle in cyclic order of tile number, as given under
+       Pair stream
+   * - snapshot against a flush in progress
+     - flush busy reads 1 until every tile has paired every round accepted
+       before the flush, so once it reads 0 the pairs of those rounds need
+       no further input to leave
    * - SRAM write against read in one cycle
      - the write is made, the read waits a cycle
    * - MBIST entry against traffic

@@ -613,6 +613,122 @@ chain ends on a synchronizer's first stage. ``test_mode`` bypasses the reset
 synchronizer, so the core reset is controlled from ``rst_n`` in test. The
 clock gates are enabled while ``scan_en`` is high.
 
+Burst workload
+--------------
+
+The burst workload is the run whose activity sets the decoder's power and
+the IR drop. All eight tiles receive the same rounds. The spatial weight
+is 255 and the calibrated weights keep their reset value of 255.
+After the two lead-in rounds of every patch, 150 rounds follow with
+``ro_valid`` held high, in periods of three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round of the period
+     - Defects
+     - LLR magnitude
+     - Time-like weight
+   * - first
+     - every ancilla but 0, 5, 10 and 19 (20 defects)
+     - 127
+     - 117
+   * - second and third
+     - none
+     - 4
+     - 1
+
+The period is the window depth, so every defect round finds the other two
+slots loaded by quiet rounds, whose edges have not grown. The time-like
+edges into the new slot and between the two older ones weigh 1, so at the
+first step each defect joins its two time neighbours and all three slots
+grow. The 20 defect ancillas form two clusters of odd size (19, and
+ancilla 2 alone), so a cluster stays odd when its parts merge. Every defect
+node but those of ancillas 11 and 18 keeps a spatial edge to a quiet
+ancilla or a boundary edge, which fills from one side only, after 32 steps
+at the weight of 255. The clusters therefore grow until their boundary
+edges fill, at step 32. The
+two quiet rounds find every edge of the window full or inside an even
+cluster and grow nothing.
+
+A node grows in a growing cycle when its O flag is 1 and at least one live
+edge at the node (its own, a neighbour's or its boundary edge) is not full,
+so that this edge takes the node's step. In the steady state, as the
+reference model gives it, each tile grows in every period as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Growing nodes at each step
+     - Growing node-cycles
+     - Busy cycles
+   * - defect round
+     - 20, 40, then 60 for 14 steps, 58, 56, then 54 for 14 steps
+     - 1,770
+     - 137 (4 load, 132 grow, 1 pair)
+   * - first quiet round
+     - none
+     - 0
+     - 16
+   * - second quiet round
+     - none
+     - 0
+     - 36 (pairs the defect round's 20 defects in 10 words)
+
+The share of growing node-cycles is bounded well below 100% by the
+algorithm:
+
+* At most one grow-phase cycle in three grows, because a growing cycle needs
+  a quiet cycle two cycles before it and no growth in the two cycles
+  between. Each merge must settle before the next step, so the 32 steps of
+  a defect round take 132 grow cycles.
+* A spatial or boundary edge of weight 255 is full after 32 steps of one
+  growing end and 16 of two, and a cluster stops when it touches the
+  boundary. A node can thus grow for at most 32 steps on the growth its
+  edges hold. Growth is cleared only when a slot is loaded, so after a
+  defect round has used the edges of all three slots, two quiet rounds
+  load fresh slots before the next defect round can grow again.
+* Ancillas 0, 5, 10 and 19 carry no defect, so 12 of the 72 nodes never
+  grow, and the nodes of ancillas 11 and 18 have every edge full after
+  step 16.
+* The load, the pair phase (1 cycle and 2 for each pair word) and the idle
+  cycles between rounds grow nothing.
+
+With all 72 nodes growing for all 32 steps a period would hold 2,304
+growing node-cycles, 16.9% of its 189 busy cycles. The workload reaches
+1,770, which is 13.0% of the busy cycles of a period and 12.85% over the
+tile's whole run in the model. Giving every ancilla a defect in every round
+reaches 4.3%, because then only the newest slot grows, and only until its
+time-like edges fill after 15 steps and join it to the older slots' even
+clusters.
+
+``growing_node_pct`` is taken over a window that runs from the first cycle
+in which any tile's ``st_busy`` is high to the last cycle in which a tile is
+busy with a round that began with a load. The final flush lies after it.
+The testbench asserts a floor of 10.77%, derived as follows. Each tile
+grows 87,338 node-cycles in its 150 rounds (698,704 for the eight tiles)
+and is busy for 9,442 cycles in them, and the bench checks each tile's
+count against the model. A round's last beat reaches its tile within 16
+cycles (weight-path table), and beats are taken one a cycle while the ring
+has room. A tile with an entry waiting is idle for at most 12 cycles
+between rounds: the ring read of 8 cycles in the weight-path table and up
+to 4 cycles in which the ring's own writes take the SRAM first. The window
+may open 5 cycles earlier than these bounds assume, because the weight
+path to tiles 0 to 3 is 11 cycles. A schedule of every round at these
+bounds ends within 11,256 cycles of the window's start, which gives
+698,704 / (576 × 11,256) = 10.77%. The pair FIFO never fills in this
+workload, so no round is longer than its busy cycles above.
+
+The figure is measured only in the testbench's own build on the RTL. The
+probe reads the tiles' node state by hierarchical names, which a tile
+netlist does not have and which the sign-off command does not allow in its
+bench, so it is compiled only when ``BENCH_NODE_PROBE`` is defined, as the
+bench's make target does. The sign-off runs of the bench (RTL, netlists,
+coverage, mutants and power) are built without it. Their burst run prints
+a note that ``growing_node_pct`` was not measured and its floor not
+checked, and prints no figure.
+
 Figures
 -------
 
@@ -632,6 +748,11 @@ Figures
    * - ``weight_latency_cycles``
      - the largest weight-path latency in a run without contention
      - 20
+   * - ``growing_node_pct``
+     - growing node-cycles of the eight tiles in rounds that begin with a
+       load, as a share of 576 node-cycles for each cycle of the burst
+       workload's window (see Burst workload)
+     - at least 10.77
 
 Sizing
 ------
@@ -1169,9 +1290,11 @@ writes, input beats and expected pairs per tile. Its runs are:
    * - Run
      - Content and checks
    * - ``burst_workload``
-     - every node of all eight tiles growing at once, ``ro_valid`` held
-       high long enough to fill the rings; no round lost; prints
-       ``round_cycles`` and ``accept_cycles``; gives the activity for power
+     - the burst workload (see Burst workload) with ``ro_valid`` held high
+       until the rings fill and ``ro_ready`` is held low for 8 cycles or
+       more; no round lost; prints ``round_cycles``, ``accept_cycles`` and,
+       in the bench's own build, ``growing_node_pct`` with its floor and
+       each tile's count against the model; gives the activity for power
    * - ``latency``
      - rounds far enough apart that nothing contends; prints
        ``weight_latency_cycles``

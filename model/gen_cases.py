@@ -194,15 +194,73 @@ class NoisyPatch:
         return llrs
 
 
+# The burst workload also carries each tile's growing node-cycles over the
+# rounds that begin with a load, which the bench compares with its probe.
+class BurstCase(Case):
+    def write_files(self, root=CASES):
+        super().write_files(root)
+        growing = [sum(r.growing for r in tile.records if not r.flush) for tile in self.decoder.tiles]
+        lines = [HEADER] + [f"{count:08x}" for count in growing]
+        (root / self.name / "growth.hex").write_text("\n".join(lines) + "\n")
+
+
 # cases
-def burst_workload(rounds=96, spatial=255):
-    case = Case("burst_workload")
+# Every third round flips every ancilla but four. The defects form two
+# clusters of odd size (19 ancillas, and ancilla 2 alone), in which all but
+# two nodes keep an edge to a quiet ancilla or to the boundary, so they grow
+# until those edges fill. The quiet rounds between carry time-like weights of
+# 1, so each defect takes in its two time neighbours at the first step and
+# all three slots grow on edges that no earlier round has grown.
+BURST_QUIET_ANCILLAS = (0, 5, 10, 19)
+BURST_PERIOD = 3
+UNSURE = 4
+
+
+def burst_workload(rounds=150, spatial=255):
+    case = BurstCase("burst_workload")
     case.set_spatial([spatial] * TILES)
     first = lead_in(case, 0)
+    decisions = [0] * ANCILLAS
     for r in range(rounds):
-        # the prime round decided 0, so round r decides (r + 1) mod 2
-        case.tile_rounds(first + r, all_tiles(confident([(r + 1) % 2] * ANCILLAS)))
+        if r % BURST_PERIOD == 0:
+            decisions = [d ^ (a not in BURST_QUIET_ANCILLAS) for a, d in enumerate(decisions)]
+            llrs = confident(decisions)
+        else:
+            llrs = llrs_from(decisions, [UNSURE] * ANCILLAS)
+        case.tile_rounds(first + r, all_tiles(llrs))
     return case
+
+
+# Floor of growing_node_pct over the bench's window. A round's last beat
+# reaches its tile within the 16 cycles of the weight-path table, and a tile
+# with an entry waiting idles at most 12 cycles between rounds: the ring read
+# (issue, four reads, SRAM latency, collar and load registers, 8 cycles) and
+# up to 4 cycles in which the ring's own writes take the SRAM first. Beats
+# come one a cycle until the ring fills, which only delays rounds that
+# already wait. The window may open up to 5 cycles earlier when the weight
+# path is 11 cycles.
+BURST_ARRIVAL = 16
+BURST_IDLE = 12
+BURST_START = 5
+
+
+def burst_growth_floor(case):
+    decoder = case.decoder or case.run()
+    growing = 0
+    starts = []
+    ends = []
+    for tile in range(TILES):
+        records = [r for r in decoder.tiles[tile].records if not r.flush]
+        growing += sum(r.growing for r in records)
+        end = None
+        for record, beat in zip(records, decoder.entry_beats[tile]):
+            start = beat + BURST_ARRIVAL if end is None else max(beat + BURST_ARRIVAL, end + BURST_IDLE)
+            if end is None:
+                starts.append(start)
+            end = start + record.busy_cycles()
+        ends.append(end)
+    window = max(ends) - min(starts) + BURST_START
+    return 100.0 * growing / (TILES * ANCILLAS * decoder.tiles[0].depth * window), window, growing
 
 
 def latency(name="latency", seed=0, rounds=5, calibrated=48, spatial=56):
@@ -497,6 +555,9 @@ def flush_repeat(seed=3):
 
 
 def all_cases():
+    # imported here, because the directed cases build on this module
+    from directed_cases import directed_cases
+
     return [
         burst_workload(),
         latency(),
@@ -514,6 +575,7 @@ def all_cases():
         prime_partial(),
         overrun(),
         flush_repeat(),
+        *directed_cases(),
     ]
 
 

@@ -1,3 +1,4 @@
+import math
 import re
 from collections import Counter
 
@@ -281,6 +282,56 @@ def test_only_timed_cases_give_latency_and_round_times():
         longest = (words[tile // 2] >> (16 * (tile % 2))) & 0xFFFF
         assert longest == decoder.tiles[tile].longest_loaded_round() > 0
     assert not gen_cases.burst_workload(rounds=2).timed
+
+
+# growing nodes and the burst workload
+def test_a_node_grows_while_an_edge_takes_its_step():
+    tile = Tile(0, DEPTH)
+    tile.run_round(Entry(QUIET, defects(2, 5), 0, 16))
+    # ancillas 2 and 5 fill their shared edge at once and pair, while 2 has stepped its boundary edge once
+    assert tile.records[-1].growing == 2
+    tile = Tile(0, DEPTH)
+    tile.run_round(Entry(QUIET, defects(2), 0, 16))
+    # ancilla 2 alone takes two steps to fill its edges, and the full boundary edge ends its growth
+    assert tile.records[-1].growing == 2
+    tile = Tile(0, DEPTH)
+    tile.run_round(Entry(QUIET, defects(2), 0, 24))
+    assert tile.records[-1].growing == 3
+    # ancilla 7 fills its four edges in one step, so from then on it is odd
+    # but no longer grows, and of the 5 and then 13 odd nodes 4 and 7 grow
+    tile = Tile(0, DEPTH)
+    tile.run_round(Entry(QUIET, defects(7), 0, 8))
+    assert tile.records[-1].growing == 1 + 4 + 7
+
+
+def test_burst_workload_grows_every_third_round_and_fills_the_ring(tmp_path):
+    case = gen_cases.burst_workload()
+    decoder = case.run()
+    records = [r for r in decoder.tiles[0].records if not r.flush]
+    steady = records[2 * DEPTH:]
+    for tile in decoder.tiles:
+        assert [r.growing for r in tile.records] == [r.growing for r in decoder.tiles[0].records]
+    assert all(r.growing == 0 for k, r in enumerate(steady) if k % gen_cases.BURST_PERIOD)
+    heavy = [r.growing for k, r in enumerate(steady) if k % gen_cases.BURST_PERIOD == 0]
+    assert len(set(heavy)) == 1 and heavy[0] > 1500
+    assert decoder.overrun_rounds() == 0
+    assert max(r.busy_cycles() for r in records) < 256
+    peak, _ = gen_cases.timing_estimate(case)
+    assert peak > 64
+
+    case.write_files(tmp_path)
+    lines = (tmp_path / "burst_workload" / "growth.hex").read_text().splitlines()
+    counts = [int(line, 16) for line in lines if not line.startswith("//")]
+    assert counts == [sum(r.growing for r in t.records if not r.flush) for t in decoder.tiles]
+
+
+# the bench asserts the floor that the model derives, rounded down
+def test_bench_growth_floor_is_the_derived_one():
+    source = (gen_cases.REPOSITORY / "tb" / "bench_growth.svh").read_text()
+    match = re.search(r"GROWING_FLOOR_PCT\s*=\s*([0-9.]+)", source)
+    floor, window, growing = gen_cases.burst_growth_floor(gen_cases.burst_workload())
+    assert match and float(match.group(1)) == math.floor(100 * floor) / 100
+    assert window > 0 and growing > 0
 
 
 def test_malformed_counters():

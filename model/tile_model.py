@@ -89,6 +89,7 @@ class RoundRecord:
     overrun: bool
     pairs: int
     paired: bool = False
+    growing: int = 0
 
     # st_busy time of a round that began with a load, when its four words come
     # one a cycle and the pair FIFO has room: the three words after the first
@@ -125,6 +126,7 @@ class Tile:
 
         self.records = []
         self.overruns = 0
+        self.growing = 0
 
     # graph
     def _build_graph(self):
@@ -206,7 +208,7 @@ class Tile:
             pairs = self.pair(flush, overrun)
         if overrun:
             self.overruns += 1
-        self.records.append(RoundRecord(flush, grow_cycles, overrun, len(pairs), paired))
+        self.records.append(RoundRecord(flush, grow_cycles, overrun, len(pairs), paired, self.growing))
         return pairs
 
     def longest_loaded_round(self):
@@ -220,6 +222,7 @@ class Tile:
 
     # grow phase
     def grow(self):
+        self.growing = 0
         live = [self._edge_live(e) for e in range(len(self.edges))]
         weight = [self._edge_weight(e) for e in range(len(self.edges))]
         active = [n for n in range(self.nodes) if self.occupied[n // ANCILLAS]]
@@ -326,15 +329,17 @@ class Tile:
                 odd[n] = o
         return changed
 
+    # a node grows in a cycle in which one of its live edges that is not full takes its step
     def _grow_edges(self, live, weight, full):
-        for edge, (kind, _, owner, other) in enumerate(self.edges):
+        growing = set()
+        for edge, (_, _, owner, other) in enumerate(self.edges):
             if not live[edge] or full[edge]:
                 continue
-            growers = self.odd[owner]
-            if kind != "boundary":
-                growers += self.odd[other]
+            growers = [n for n in (owner, other) if n >= 0 and self.odd[n]]
             if growers:
-                self.growth[edge] = min(255, self.growth[edge] + GROW_STEP * growers)
+                self.growth[edge] = min(255, self.growth[edge] + GROW_STEP * len(growers))
+                growing.update(growers)
+        self.growing += len(growing)
 
     # pair phase
     def pair(self, flush, overrun):

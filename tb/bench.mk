@@ -14,7 +14,7 @@ bench-build: $(BENCH_OUT)/decoder_tb
 
 $(BENCH_OUT)/decoder_tb: $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	mkdir -p $(BENCH_OUT)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+BENCH_NODE_PROBE \
 		-Itb --top-module decoder_tb --build-jobs $(BENCH_JOBS) \
 		--Mdir $(BENCH_OUT)/obj -o ../decoder_tb \
 		-v $(BENCH_CELLS) $(BENCH_SOURCES) > $(BENCH_OUT)/build.log 2>&1 \

@@ -1,3 +1,5 @@
+  `include "bench_growth.svh"
+
   // sustained workload: throughput figures and the activity for power
   task automatic run_burst_workload();
     bit          loaded;
@@ -7,13 +9,31 @@
     longint      accept_cycles = 0;
     logic [31:0] value;
     int          round_cycles = 0;
+    int          held = 0;
+    int          longest_hold = 0;
 
     watchdog_ns = 150000.0;
     start_case("burst_workload", loaded);
     if (!loaded)
       return;
     check_sram_models();
-    replay(-1);
+`ifdef BENCH_NODE_PROBE
+    growth_clear();
+`endif
+
+    // Only a full ring holds ro_ready low for more than one cycle in this
+    // run, so a hold of 8 cycles shows that the rings filled.
+    fork
+      replay(-1);
+      while (beat_pointer < case_beat_count && !finished) begin
+        @(negedge clk);
+        held = ro_valid && !ro_ready ? held + 1 : 0;
+        if (held > longest_hold)
+          longest_hold = held;
+      end
+    join
+    check(longest_hold >= 8,
+          $sformatf("burst_workload: ro_ready was held low for %0d cycles at most, so the rings never filled", longest_hold));
 
     foreach (beats[round]) begin
       beats[round] = 0;
@@ -51,6 +71,7 @@
     end
     note($sformatf("FIGURE accept_cycles %0d", accept_cycles));
     note($sformatf("FIGURE round_cycles %0d", round_cycles));
+    report_growth();
   endtask
 
   // weight path without contention
