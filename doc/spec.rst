@@ -507,10 +507,12 @@ Pair collection
 drives ``pr_*``. Each tile's pairs pass a two-entry register slice beside
 the tile and one more for each column between the tile and the collector.
 The collector chooses the next tile a cycle ahead, so every ready and the
-data select come from registers. A choice is kept while the FIFO is full. A round-robin arbiter grants one tile a cycle, starting after
-the last tile granted, so each tile with a pair waiting is granted at least
-once in eight cycles. The order of pairs from one tile is kept. The order
-between tiles is not specified.
+data select come from registers. A choice is kept while the FIFO is full.
+A round-robin arbiter grants one tile a cycle, starting after the last tile
+granted, so each tile with a pair waiting is granted at least once in eight
+cycles. The order of pairs from one tile is kept, and the order between
+tiles follows from the arbitration, as the interface specification gives
+under Pair stream.
 
 Registers and crossings
 -----------------------
@@ -986,7 +988,7 @@ overflow over the fabric register file (its write decode and read
 multiplexer) at placement densities of 0.50 and 0.40, and a spine of 40 um
 none. The channels, the die ends beside the tile rows and the north and
 south margins carry no rows, so every cell outside the notches lies in the
-spine: the global router gives no capacity over a tile, and a cell in a
+spine: no layer below M7 crosses a tile, and a cell in a
 channel or margin reaches the spine only through a channel.
 
 From west to east, the spine holds the readout interface and the weight
@@ -1031,32 +1033,50 @@ shared bus.
      - south, 4 um from the east end
      - M5
 
-The top routes signals up to M7. The global router finds no vertical
-capacity over a tile, so signals from the south edge reach the spine
-through the channels and along the die's west and east ends. Each pin
-group sits beside the channel or die end that its nets take, and each
-tile's chains go to the group nearest its column.
+The top routes signals up to M7, and M7 crosses the tiles. The global
+router copies a block's obstruction on the layer below its top routing
+layer onto the top layer, so it is given M8 as its top layer with no
+capacity, and M7 keeps its tracks over the tiles between the power straps. Each pin group sits beside the
+channel or die end nearest its column, and each tile's chains go to the
+group nearest its column.
 
 Clocking
 --------
 
-The core clock enters at the west edge on the spine's centre line and runs
-east along a trunk of clock buffers in the spine. The trunk has a tap
-opposite each column's clock pins. Each tile's clock pin sits on its spine
-edge, midway between its west edge and its notch, and mirroring keeps it at
-the same x in both rows, so the two tiles of a column are the same distance
-from their tap.
+The core clock enters at the west edge on the spine's centre line. The tree
+builder makes two trees from it: one for the top's registers and one for the
+tiles and the three clock gates of the shadow, snapshot and MBIST registers,
+each tile being a sink that carries its own insertion delay from the tile's
+timing view. The top's registers are then clocked at the same time as the
+tiles' registers.
 
-The top's tree is balanced to the tiles' insertion delay. Each tile clock
-pin is a sink that carries the tile's own insertion delay, taken from the
-tile's timing view, and the top's registers are clocked at the same time as
-the tiles' registers. The SRAM clock pins are left off the tree while it is
-built and then join the register tree beside their collar, so that each
-SRAM is clocked with its collar and not by a separate macro tree.
+Each tile's clock pin sits on its spine edge, midway between its west edge
+and its notch, and mirroring keeps it at the same x in both rows. After the
+tree is built, each pin gets a clock buffer of its own, placed in the spine
+row against the pin and driven from the leaf net that the tree gave the
+pin. The pin then sees a short wire and the sharp edge that the tile's
+timing view assumes. A tile whose registers the placement estimate then
+puts more than half a buffer delay before the top's registers gets a second
+buffer in front of its pin buffer.
+
+The SRAM clock pins are left off the tree while it is built, so that the
+tree builder does not give them a macro tree of their own. Each SRAM is
+then clocked at the leaf level of its collar's read registers, in two
+stages: a copy of the level-4 buffer above that leaf, placed beside it,
+drives only the wire into the notch strip, where a second buffer drives the
+SRAM's clock pin.
 
 ``hclk`` enters on the south edge and serves only the fabric registers and
 the AHB-Lite slave at the west of the spine. ``tck`` enters at the middle
 of the south edge and serves only the TAP. No clock is divided.
+
+After the tree, the top's chains of each clock are shared out again by
+whole leaf clusters, in bands by height, so that a chain changes its leaf
+only between clusters and its hold repair stays small. Each chain keeps its
+ports, its tail and its clock. The check ``make clock-pins`` reports the
+slew at every tile clock pin at TT, held to the kit's 60 ps clock slew
+limit, and the arrival of each SRAM and tile against the registers that it
+exchanges data with at SS and FF.
 
 No clock mux exists. MBIST runs on the core clock, so the collars switch
 only the SRAM's address, data and enables. In scan shift the tester drives

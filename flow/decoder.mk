@@ -171,6 +171,9 @@ top-eco: $(DECODER_WORK)/eco.done
 DECODER_VT_HOLD ?= 1
 DECODER_VT_HOLD_MARGIN ?= 3
 DECODER_VT_SETUP_GUARD ?= 100
+# a leaf buffer's swap is judged by the setup slack of the leaf's registers
+# read after the swap, so its guard is only the timer's own error
+DECODER_VT_LEAF_SETUP_GUARD ?= 25
 DECODER_VT_ROUNDS ?= 6
 DECODER_VT_PORT_SKEW_PCT ?= 5
 DECODER_VT_PORT_SKEW_MARGIN ?= 5
@@ -186,7 +189,7 @@ DECODER_VT_STEPS = \
 
 $(DECODER_HASH)/vt_hold.sha: $(DECODER_WORK)/eco.done decoder-force
 	@mkdir -p $(DECODER_HASH)
-	@echo "vt hold $(DECODER_VT_HOLD) margin $(DECODER_VT_HOLD_MARGIN) guard $(DECODER_VT_SETUP_GUARD) rounds $(DECODER_VT_ROUNDS) port skew $(DECODER_VT_PORT_SKEW_PCT)% less $(DECODER_VT_PORT_SKEW_MARGIN)" > $(DECODER_HASH)/vt_hold.settings
+	@echo "vt hold $(DECODER_VT_HOLD) margin $(DECODER_VT_HOLD_MARGIN) guard $(DECODER_VT_SETUP_GUARD) leaf guard $(DECODER_VT_LEAF_SETUP_GUARD) rounds $(DECODER_VT_ROUNDS) port skew $(DECODER_VT_PORT_SKEW_PCT)% less $(DECODER_VT_PORT_SKEW_MARGIN)" > $(DECODER_HASH)/vt_hold.settings
 	$(call decoder_hash,vt_hold,$(DECODER_VT_INPUTS))
 
 $(DECODER_WORK)/vt_hold.done: $(DECODER_HASH)/vt_hold.sha
@@ -197,7 +200,7 @@ ifeq ($(DECODER_VT_HOLD),1)
 	  IFS=: read mode in swaps out <<< "$$entry"; \
 	  log=$(DECODER_WORK)/logs/asap7/decoder/base/5_5_vt_$${step}_$$mode.log; \
 	  VT_MODE=$$mode VT_IN=$(DECODER_RESULTS)/$$in VT_OUT=$(DECODER_RESULTS)/$$out VT_SWAPS=$(DECODER_RESULTS)/$$swaps \
-	    VT_HOLD_MARGIN=$(DECODER_VT_HOLD_MARGIN) VT_SETUP_GUARD=$(DECODER_VT_SETUP_GUARD) VT_ROUNDS=$(DECODER_VT_ROUNDS) \
+	    VT_HOLD_MARGIN=$(DECODER_VT_HOLD_MARGIN) VT_SETUP_GUARD=$(DECODER_VT_SETUP_GUARD) VT_LEAF_SETUP_GUARD=$(DECODER_VT_LEAF_SETUP_GUARD) VT_ROUNDS=$(DECODER_VT_ROUNDS) \
 	    VT_PORT_SKEW_PCT=$(DECODER_VT_PORT_SKEW_PCT) VT_PORT_SKEW_MARGIN=$(DECODER_VT_PORT_SKEW_MARGIN) \
 	    VT_KEEP=$(DECODER_RESULTS)/5_route_vt_port.swaps \
 	    FLOW_HOME=$(FLOW_HOME) \

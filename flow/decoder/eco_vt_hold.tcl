@@ -47,6 +47,8 @@
 #   VT_OUT           database to write (apply), SPEF prefix (plan, check)
 #   VT_HOLD_MARGIN   hold slack to reach, in ps
 #   VT_SETUP_GUARD   least setup slack through a cell to swap it, in ps
+#   VT_LEAF_SETUP_GUARD  least setup slack, read after the swap, of the
+#                    registers on a leaf buffer swapped for hold, in ps
 #   VT_ROUNDS        rounds at the most
 #   VT_PORT_SKEW_PCT     sign-off's limit on port register skew, in percent
 #                        of the clock's period
@@ -54,7 +56,7 @@
 #   VT_KEEP          (plan) swap list of the port session: its instances
 #                    are not swapped again
 # openroad -exit -no_init flow/decoder/eco_vt_hold.tcl
-foreach name {VT_MODE VT_IN VT_SWAPS VT_OUT VT_HOLD_MARGIN VT_SETUP_GUARD VT_ROUNDS VT_PORT_SKEW_PCT VT_PORT_SKEW_MARGIN FLOW_HOME} {
+foreach name {VT_MODE VT_IN VT_SWAPS VT_OUT VT_HOLD_MARGIN VT_SETUP_GUARD VT_LEAF_SETUP_GUARD VT_ROUNDS VT_PORT_SKEW_PCT VT_PORT_SKEW_MARGIN FLOW_HOME} {
   if {![info exists ::env($name)]} {
     error "eco_vt_hold: $name is not set"
   }
@@ -379,6 +381,48 @@ if {$mode eq "port"} {
   exit
 }
 
+# Where no data-path cell is left, the capturing register's leaf buffer goes
+# one flavour faster, so that the leaf's registers are clocked a few ps
+# earlier. K44 ended the stage at -1.05 ps on one SRAM ring register whose
+# path was RVT throughout. The swap stands only where the worst hold of the
+# whole design improves and every register on the leaf keeps its setup slack
+# above VT_LEAF_SETUP_GUARD after the swap; otherwise it is taken back.
+proc vt_leaf_swap {name endpoint slack round} {
+  global chosen original
+  set guard $::env(VT_LEAF_SETUP_GUARD)
+  set inst [[ord::get_db_block] findInst $name]
+  set from [[$inst getMaster] getName]
+  set faster [vt_flavour [$inst getMaster] -1]
+  if {$faster eq ""} {
+    return 0
+  }
+  set before [vt_worst min]
+  replace_cell $name [$faster getName]
+  set after [vt_worst min]
+  set setup ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+    foreach data [[$iterm getInst] getITerms] {
+      if {![$data isInputSignal] || [$data getNet] eq "NULL" || [[$data getMTerm] getName] in {CLK SE}} continue
+      set value [get_property [get_pins [[$iterm getInst] getName]/[[$data getMTerm] getName]] slack_max]
+      if {$value ne "" && ($setup eq "" || $value < $setup)} {
+        set setup $value
+      }
+    }
+  }
+  if {$after <= $before || ($setup ne "" && $setup < $guard)} {
+    replace_cell $name $from
+    puts "eco_vt_hold: round $round, $endpoint at [format %.2f $slack] ps: leaf $name to [$faster getName] taken back (worst hold [format %.2f $before] to [format %.2f $after] ps, least setup on the leaf $setup ps)"
+    return 0
+  }
+  if {![dict exists $original $name]} {
+    dict set original $name $from
+  }
+  dict set chosen $name [$faster getName]
+  puts "eco_vt_hold: round $round, $endpoint at [format %.2f $slack] ps: leaf $name $from to [$faster getName] (worst hold [format %.2f $before] to [format %.2f $after] ps, least setup on the leaf $setup ps)"
+  return 1
+}
+
 set margin $::env(VT_HOLD_MARGIN)
 set guard $::env(VT_SETUP_GUARD)
 set swaps 0
@@ -425,11 +469,21 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
       # delays its output to every path that it starts
       if {[$master isSequential]} break
     }
-    lappend paths [list $endpoint $slack $drivers]
+    # the buffer that clocks the capturing register
+    set leaf ""
+    set clock_iterm [[[sta::sta_to_db_pin [get_property $path_end endpoint]] getInst] findITerm CLK]
+    if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+      foreach iterm [[$clock_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set leaf [[$iterm getInst] getName]
+        }
+      }
+    }
+    lappend paths [list $endpoint $slack $drivers $leaf]
   }
   set plan {}
   foreach entry $paths {
-    lassign $entry endpoint slack drivers
+    lassign $entry endpoint slack drivers leaf
     set candidates {}
     foreach driver $drivers {
       lassign $driver pin_name name
@@ -442,11 +496,11 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
       if {$setup < $guard} continue
       lappend candidates [list $name [$master getName] [$slower getName] $setup]
     }
-    lappend plan [list $endpoint $slack $candidates]
+    lappend plan [list $endpoint $slack $candidates $leaf]
   }
   set swapped_this_round [dict create]
   foreach entry $plan {
-    lassign $entry endpoint slack candidates
+    lassign $entry endpoint slack candidates leaf
     set done 0
     foreach candidate $candidates {
       lassign $candidate name from to setup
@@ -464,6 +518,13 @@ for {set round 1} {$round <= $::env(VT_ROUNDS)} {incr round} {
       incr swaps
       set done 1
       break
+    }
+    if {!$done && $leaf ne "" && ![dict exists $swapped_this_round $leaf] && ![dict exists $keep $leaf]} {
+      set done [vt_leaf_swap $leaf $endpoint $slack $round]
+      if {$done} {
+        dict set swapped_this_round $leaf 1
+        incr swaps
+      }
     }
     if {!$done} {
       puts "eco_vt_hold: round $round, $endpoint at [format %.2f $slack] ps: no cell on its path left to swap"

@@ -1,8 +1,8 @@
 # No standard cell rows in the channels between tiles, at the die ends beside
 # the tile rows, or in the strips between the tile rows and the die's north
 # and south edges, so that every standard cell outside the notches lies in the
-# spine. The global router gives no capacity over a tile on any layer, so a
-# cell placed in a channel or strip reaches the spine only through a channel;
+# spine. Only M7 crosses a tile, so a cell placed in a channel or strip
+# reaches the spine through a channel or up to M7;
 # the density probes (0.35 and 0.38) filled channels 1 and 2 with cells whose
 # nets then overflowed them. Rows are removed rather than blocked: the global
 # placer counts a placement blockage in the fixed area of every region, which

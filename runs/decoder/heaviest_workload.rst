@@ -41,7 +41,7 @@ Power and IR drop
 
 Layouts: the tile built from commit 0191ccb (build/decoder_tile) and the
 top K43 from commit c7ffea4 (build/decoder), grid unchanged. Workload and
-bench: the working tree after accd5b5. Runs:
+bench: commit cd4f98e. Runs:
 
 .. code-block:: text
 
