@@ -92,6 +92,14 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 5,788.6
+   * - the same layout signed off with the heaviest burst workload (``decoder/heaviest_workload``)
+     - sign-off: PASS, recorded (4.7426 mW, IR 0.27% / 0.24%)
+     - +30.8
+     - 0
+     - +47.4 / +17.0
+     - 0
+     - 0
+     - 5,788.6
 
 .. list-table:: Top ``decoder``
    :header-rows: 1
@@ -377,3 +385,11 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers; drc passes
      - 7,119.6
+   * - K44, K43's placement with a buffer at each tile clock pin, SRAM clock branches, chains by leaf, M7 over the tiles for the global router; route, timing ECO (46 clock nets split, 94 slew and 163 hold buffers), 4 hold swaps, final (``k44_clock_structure``)
+     - whole sign-off run: SIGNOFF FAIL on slack only (hold -1.046 ps at FF, one endpoint); placement and macros open (tool items); every other check passes; flat timing -7.1 ps hold at FF
+     - +15.57
+     - 0
+     - +16.7 / -1.046
+     - 0
+     - 0 router markers; drc passes
+     - 7,058.7
