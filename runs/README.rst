@@ -393,3 +393,11 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers; drc passes
      - 7,058.7
+   * - K44 with the threshold-voltage stage's leaf swap (one leaf buffer LVT to SLVT), final (``k44_clock_structure``)
+     - whole sign-off run: SIGNOFF OPEN, only placement and macros (tool items) open; slack and every other check pass; flat timing -7.1 ps hold at FF
+     - +15.57
+     - 0
+     - +16.7 / +4.272
+     - 0
+     - 0 router markers; drc passes
+     - 7,058.7

@@ -7,10 +7,10 @@ decoder,core_area_um2,137075
 decoder,die_area_um2,139064
 decoder,excepted_endpoints,12738
 decoder,exceptions,15
-decoder,hold_slack_ns,-0.001046
+decoder,hold_slack_ns,0.004272
 decoder,max_delays_ns,1.25
 decoder,period_ns,1.25
-decoder,power_mw,87.9696
+decoder,power_mw,87.974
 decoder,setup_slack_ns,0.01557
 decoder,synth_cells,45460
 decoder,timed_endpoints,55686

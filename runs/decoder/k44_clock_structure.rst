@@ -110,7 +110,7 @@ registers, at SS.
      - 4, then 5 with the leaf swap
    * - worst hold, hierarchical
      - +3.832 ps
-     - -1.046 ps (signed off), +4.27 ps in the stage's check after the leaf swap
+     - -1.046 ps before the leaf swap, +4.272 ps after it
    * - worst hold, flat
      - +0.4 ps
      - -7.1 ps (func, before the leaf swap)
@@ -158,8 +158,23 @@ tile, clocked early) to the pair slice beside it, whose leaf wire takes
 register leaves whose wire from their level-4 driver takes 90 to 107 ps at
 FF (leaf 37 and leaf 115 here) are one cause of both remaining misses.
 
-Not run: the whole sign-off and the flat timing on the database with the
-leaf swap were started but are recorded in the run table only if they
-ended; the scan shift, MBIST, four-state, SLVT, IR map and floorplan checks
-ran on the database before the leaf swap, which changes one cell's flavour
-only.
+Sign-off after the leaf swap
+----------------------------
+
+The stage's new step was run on K44's ECO database and the final stage
+again (commit 3cceb66). The whole sign-off of that layout (``signoff run
+signoff/decoder.toml --record``, commit 476da46) ends in SIGNOFF OPEN: 27
+checks pass, slack with setup +15.57 ps at SS and hold +4.272 ps at FF in
+every mode, and only placement and macros are open, as the known tool
+items.
+
+.. code-block:: text
+
+   SIGNOFF OPEN decoder (not signed off): 27 passed; open: placement, macros; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing on it (``make flat-timing``) still misses hold at FF by 7.1 ps
+in every mode on the path from ``u_tile4``, which the swap does not touch;
+it stands in signoff/pending. The clock pin check and the SLVT share were
+run again on it (unchanged figures, SLVT 22.88%). The four-state check, the
+scan shift, the MBIST simulation, the IR maps and the floorplan check ran
+only on the layout before the swap, which differs in one cell's flavour.

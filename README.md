@@ -18,12 +18,11 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off. The tile signs off. The top's latest build, K44, ends
-sign-off with one hold miss of about 1 ps beside the two items where the
-sign-off command cannot judge an L-shaped hardened block (signoff/pending),
-and the project's flat timing misses hold by 7.1 ps at FF. A clean
-`make signoff` from an empty build folder has not been run with the flow of
-this state.
+Not signed off. The tile signs off, and the top's latest build, K44, ends
+SIGNOFF OPEN with only the two items where the sign-off command cannot judge
+an L-shaped hardened block (signoff/pending). The project's flat timing
+misses hold by 7.1 ps at FF (signoff/pending). A clean `make signoff` from
+an empty build folder has not been run with the flow of this state.
 
 The tile `decoder_tile` is the build of commit 0191ccb (flow at d5f3de4, 14
 threads). Its whole `signoff run signoff/decoder_tile.toml --record` at
@@ -38,32 +37,32 @@ of commit ae19af8 and the threshold-voltage stage of commit 3cceb66. It
 adds a clock buffer at each tile clock pin, a branch buffer for each SRAM
 clock, scan chains shared out by clock leaf, and M7 over the tiles for the
 global router. Its whole `signoff run signoff/decoder.toml --record` at
-commit cd4f98e, before the stage's leaf swap, ended in SIGNOFF FAIL on
-slack alone:
+commit 476da46 ends in SIGNOFF OPEN:
 
-- 26 checks pass, among them setup (+15.57 ps at SS), clocks (clock slew
-  43.535 ps at TT against 60, port register skew 47.3 ps at SS against
-  62.5), electrical, drc, lvs, routing, ir (1.50%) and power (87.97 mW
+- 27 checks pass, among them setup (+15.57 ps at SS) and hold (+4.272 ps
+  at FF) in every mode at every corner, clocks (clock slew 43.535 ps at TT
+  against 60, port register skew 47.4 ps at SS against 62.5), electrical,
+  drc, lvs, routing, ir (1.43% on VDD, 1.50% on VSS) and power (87.974 mW
   with the heaviest burst workload);
-- slack fails on one endpoint, hold -1.046 ps at FF into
-  `g_memory[1].u_ring/round_number[4]`, whose path had no cell left to
-  swap. The threshold-voltage stage now swaps that register's leaf buffer
-  one flavour faster, and its check session then reads hold +4.27 ps and
-  setup +15.57 ps. The sign-off run of the database with that swap is
-  recorded in runs/README.rst;
 - placement and macros are open as tool items: the command takes each tile
   as its bounding box, so the cells and SRAMs in the tiles' notches fail
   its padding and overlap tests. The project's floorplan check stands in
   and passes on K44 (50,522 checks).
 
-`make checks` on K44 before the leaf swap: the four-state reset check, SLVT
-share (top 22.87%, tile 0.01%), the scan shift through all 40 chains, the
-MBIST simulation of the netlist (good SRAMs pass, a stuck cell in SRAM 5 is
-found), the IR maps of the eight tile placements (runs/decoder/ir: at most
-1.17% on VDD and 1.27% on VSS with the tile's own drop added), the
-floorplan check and the tile clock pin check (12.1 to 14.7 ps at TT against
-60) pass. Flat timing fails hold at FF in every mode by 7.1 ps on a path
-from `u_tile4` to the pair slice beside it.
+The same layout before the threshold-voltage stage's leaf swap failed slack
+on one endpoint (hold -1.046 ps at FF into
+`g_memory[1].u_ring/round_number[4]`, a path with no cell left to swap);
+the stage now swaps such an endpoint's leaf buffer one flavour faster.
+
+`make checks` on K44: the four-state reset check, SLVT share (top 22.88%,
+tile 0.01%), the scan shift through all 40 chains, the MBIST simulation of
+the netlist (good SRAMs pass, a stuck cell in SRAM 5 is found), the IR maps
+of the eight tile placements (runs/decoder/ir: at most 1.17% on VDD and
+1.27% on VSS with the tile's own drop added), the floorplan check and the
+tile clock pin check (12.1 to 14.7 ps at TT against 60) pass; the first
+five and the floorplan check ran on the layout before the leaf swap, which
+changes one cell's flavour. Flat timing fails hold at FF in every mode by
+7.1 ps on a path from `u_tile4` to the pair slice beside it.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
@@ -89,10 +88,10 @@ Known weaknesses, beside the open items in signoff/pending:
   came out of the route between 43 ps early (east columns) and 28 ps late
   (west columns) at SS, and the SRAMs 15 to 52 ps before their registers'
   mean. Some register leaves take 90 to 107 ps at FF on the wire from their
-  level-4 buffer; both remaining hold misses have such a leaf at the
-  capture end.
+  level-4 buffer; K44's hold miss before the leaf swap and the flat
+  miss both have such a leaf at the capture end.
 - Hierarchical and flat hold still disagree by about 8 ps on paths out of
-  a tile.
+  a tile, and flat timing misses by 7.1 ps at FF.
 - The timing ECO routes the whole netlist in detail again (about 45 minutes
   on 12 to 14 threads), and that route moves hold by up to 9 ps (K44: -4.26
   to -10.82 ps against a repair to +10 ps).
@@ -113,23 +112,23 @@ commit cd4f98e.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +30.755 ps; top +15.57 ps, met in every mode | tile sign-off (cd4f98e); top K44 sign-off (cd4f98e), runs/decoder/k44_clock_structure.rst |
-| hold at FF | 0 ps | tile +17.033 ps; top -1.046 ps on one endpoint (+4.27 ps in the flow's check after the leaf swap); flat -7.1 ps | the same runs; `make flat-timing` on K44 |
+| core clock, setup at SS | 1.25 ns | tile +30.755 ps; top +15.57 ps, met in every mode | tile sign-off (cd4f98e); top K44 sign-off (476da46), runs/decoder/k44_clock_structure.rst |
+| hold at FF | 0 ps | tile +17.033 ps; top +4.272 ps in every mode; flat -7.1 ps (signoff/pending) | the same runs; `make flat-timing` on K44 |
 | `round_cycles` | at most 256 | 137 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
-| SLVT share | at most 28% of cells | tile 0.01%; top 22.87% | `make vt-share` on K44 |
+| SLVT share | at most 28% of cells | tile 0.01%; top 22.88% | `make vt-share` on K44 |
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | outline | tile at most 11,600 um2, top at most 139,100 um2 | 11,566 um2; 139,064 um2 | tile and top sign-off (`die_area_um2`) |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
-| static IR drop | 0.6% tile share, 1.8% top share, at the heaviest workload's power | tile 0.27% VDD, 0.24% VSS (4.74 mW); top 1.50% (87.97 mW); at the tiles' pins with their own drop at most 1.17% VDD, 1.27% VSS | tile sign-off; K44 sign-off; runs/decoder/ir (`make ir-maps` on K44) |
+| static IR drop | 0.6% tile share, 1.8% top share, at the heaviest workload's power | tile 0.27% VDD, 0.24% VSS (4.74 mW); top 1.43% VDD, 1.50% VSS (87.97 mW); at the tiles' pins with their own drop at most 1.17% VDD, 1.27% VSS | tile sign-off; K44 sign-off; runs/decoder/ir (`make ir-maps` on K44) |
 | tile clock pin slew | 60 ps at TT | 12.1 to 14.7 ps | `make clock-pins` on K44 |
 | tile cells | about 26,000 | 46,037 | first synthesis |
 | top's own cells | about 16,000 | 45,460 | top synthesis (`synth_cells`, runs/signoff.csv) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 30 and 20 | runs/decoder/mutants.rst (cd4f98e) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL on one hold endpoint (-1.046 ps), placement and macros open as tool items | build/signoff/NAME/report.json; runs/decoder/k44_clock_structure.rst |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top SIGNOFF OPEN: 27 checks pass, placement and macros open as tool items (the project's floorplan check passes) | build/signoff/NAME/report.json; runs/decoder/k44_clock_structure.rst |
 
 ## Building and testing
 
