@@ -163,7 +163,7 @@ Sign-off after the leaf swap
 
 The stage's new step was run on K44's ECO database and the final stage
 again (commit 3cceb66). The whole sign-off of that layout (``signoff run
-signoff/decoder.toml --record``, commit 476da46) ends in SIGNOFF OPEN: 27
+signoff/decoder.toml --record``, commit 3cceb66) ends in SIGNOFF OPEN: 27
 checks pass, slack with setup +15.57 ps at SS and hold +4.272 ps at FF in
 every mode, and only placement and macros are open, as the known tool
 items.

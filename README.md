@@ -37,7 +37,7 @@ of commit ae19af8 and the threshold-voltage stage of commit 3cceb66. It
 adds a clock buffer at each tile clock pin, a branch buffer for each SRAM
 clock, scan chains shared out by clock leaf, and M7 over the tiles for the
 global router. Its whole `signoff run signoff/decoder.toml --record` at
-commit 476da46 ends in SIGNOFF OPEN:
+commit 3cceb66 ends in SIGNOFF OPEN:
 
 - 27 checks pass, among them setup (+15.57 ps at SS) and hold (+4.272 ps
   at FF) in every mode at every corner, clocks (clock slew 43.535 ps at TT
@@ -112,7 +112,7 @@ commit cd4f98e.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +30.755 ps; top +15.57 ps, met in every mode | tile sign-off (cd4f98e); top K44 sign-off (476da46), runs/decoder/k44_clock_structure.rst |
+| core clock, setup at SS | 1.25 ns | tile +30.755 ps; top +15.57 ps, met in every mode | tile sign-off (cd4f98e); top K44 sign-off (3cceb66), runs/decoder/k44_clock_structure.rst |
 | hold at FF | 0 ps | tile +17.033 ps; top +4.272 ps in every mode; flat -7.1 ps (signoff/pending) | the same runs; `make flat-timing` on K44 |
 | `round_cycles` | at most 256 | 137 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
