@@ -58,7 +58,7 @@ $(TILE_BUILD)/stamps/floorplan: tile-always
 		flow/decoder_tile/flow.sdc constraints/decoder_tile/func.sdc)
 
 $(TILE_BUILD)/stamps/place: tile-always
-	$(call tile_stamp,$(call tile_config_until,clock tree); cat flow/decoder_tile/scan_stitch.tcl)
+	$(call tile_stamp,$(call tile_config_until,clock tree); cat flow/decoder_tile/scan_stitch.tcl flow/decoder_tile/port_buffers.tcl)
 
 $(TILE_BUILD)/stamps/cts: tile-always
 	$(call tile_stamp,$(call tile_config_until,routing); cat flow/decoder_tile/parasitics.tcl \

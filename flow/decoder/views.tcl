@@ -66,11 +66,12 @@ read_spef -corner $view $spef
 sta::set_path_divider /
 
 # func constraints without the driving cell, which write_timing_model would
-# count into every arc
+# count into every arc, and without the output loads, which it would add to
+# every index of an output's table (flow/decoder_tile/abstract.tcl)
 set in [open constraints/decoder/func.sdc]
 set sdc [open $work/views_$view.sdc w]
 while {[gets $in line] >= 0} {
-  if {![string match set_driving_cell* $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_load)\M} $line]} {
     puts $sdc $line
   }
 }

@@ -70,7 +70,11 @@ if {$view eq "lef"} {
 
 # timing views, one corner a session: with both loaded, the fast view gets the
 # slow clock-to-output. The driving cell is left out, or its delay on the
-# clock port enters every arc.
+# clock port enters every arc, and so are the output loads: write_timing_model
+# adds the SDC's load to every index of an output's table, which on the tile
+# of commit 0191ccb put 13 to 21 ps into each clock-to-output arc at FF and
+# read the top's hold from the tile's outputs that much better than flat
+# timing did.
 set libraries [dict create slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TC_NLDM_LIB_FILES]
 define_corners $view
 foreach lib $::env([dict get $libraries $view]) {
@@ -88,7 +92,7 @@ if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
 set in [open constraints/decoder_tile/func.sdc]
 set sdc [open $out/views_$view.sdc w]
 while {[gets $in line] >= 0} {
-  if {![string match set_driving_cell* $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_load)\M} $line]} {
     puts $sdc $line
   }
 }

@@ -45,6 +45,8 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = flow/decoder_tile/scan_stitch.tcl
+# port buffers beside their pins, so that no boundary net holds a long wire
+export PRE_RESIZE_TCL = flow/decoder_tile/port_buffers.tcl
 
 # clock tree
 # the platform estimates clock wires at 51 ohm/um; the tree runs on M4 to M6
