@@ -47,6 +47,12 @@ export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = flow/decoder_tile/scan_stitch.tcl
 # port buffers beside their pins, so that no boundary net holds a long wire
 export PRE_RESIZE_TCL = flow/decoder_tile/port_buffers.tcl
+# the repairs after placement and at global route aim 20% under the slew and
+# capacitance limits: with the port buffers at their pins, the routed wire of
+# one port net came out 1.3 ps over the 320 ps slew limit at SS
+# (output1798/A) that the repair had met on the placement estimate
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 # the platform estimates clock wires at 51 ohm/um; the tree runs on M4 to M6
