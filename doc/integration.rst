@@ -69,7 +69,7 @@ the size and SHA-256 of every view.
        commented out; other readers drop those shapes with a warning)
    * - ``decoder_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - the tile flow (``make tile-abstract``), one session for each corner,
-       from the func SDC without its driving cell
+       from the func SDC without its driving cell and output loads
      - the tile's port timing as the top reads it
      - shift mode, arcs of ``scan_en`` and ``test_mode`` (held by case
        analysis), power; the ``area`` is the cell area, not the outline
@@ -109,7 +109,7 @@ the size and SHA-256 of every view.
    * - ``decoder_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``make views`` (``write_timing_model`` on the top's sign-off layout
        with its SPEF), one session for each corner, from the func SDC
-       without its driving cell
+       without its driving cell and output loads
      - timing of the block's ports for the chip
      - shift and mbist modes, arcs of ``scan_en``, ``test_mode`` and the
        unread ``htrans[0]``, the asynchronous path from ``rst_n`` to

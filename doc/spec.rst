@@ -1084,6 +1084,22 @@ only the SRAM's address, data and enables. In scan shift the tester drives
 flops of one clock, so no lock-up latch is needed, and every clock gate is
 enabled while ``scan_en`` is high.
 
+Timing across the levels
+------------------------
+
+The top is timed with the tile's timing views, one for each corner and each
+written in a session of its own, from the tile's func constraints without
+the inputs' driving cell and the outputs' loads: the view writer counts the
+driving cell into every arc and adds the constraints' load to every index
+of an output's table. Each tile port buffer stands beside its pin, so that
+no boundary net holds a long wire, which a view can only model as a lumped
+load. A view holds one delay for each arc, the late one, while a hold path
+out of a tile takes the early one, about 3.5% less at FF. The top's flow
+therefore times the tiles' arcs at an early derate of 0.92, sign-off's 0.95
+times that ratio. Timing across both netlists, with each tile's parasitics
+read once for each instance (``make flat-timing``), checks the result at SS
+and FF in every mode.
+
 Power grid
 ----------
 

@@ -174,7 +174,11 @@ DECODER_VT_SETUP_GUARD ?= 100
 # a leaf buffer's swap is judged by the setup slack of the leaf's registers
 # read after the swap, so its guard is only the timer's own error
 DECODER_VT_LEAF_SETUP_GUARD ?= 25
-DECODER_VT_ROUNDS ?= 6
+# each round swaps one cell on the worst path of each endpoint under the
+# margin; an endpoint fed from many registers (a calibration lane's select
+# of 48 shadow registers) gains 0.3 to 1.5 ps a round, and the clean build
+# of commit 96ac41e ended its 6 rounds with one such endpoint at -0.80 ps
+DECODER_VT_ROUNDS ?= 16
 DECODER_VT_PORT_SKEW_PCT ?= 5
 DECODER_VT_PORT_SKEW_MARGIN ?= 5
 DECODER_VT_INPUTS = $(DECODER_RESULTS)/5_route_eco.odb $(DECODER_HASH)/vt_hold.settings flow/decoder/eco_vt_hold.tcl flow/decoder/eco_util.tcl \
