@@ -18,7 +18,9 @@ Runs
 ----
 
 Every figure in this document comes from one of the runs below and stands in
-a table, so that a new build changes only the tables.
+a table, so that a new build changes only the tables. The release 1.0 build (commit bed2088,
+runs/release_1_0.rst) has not yet been carried into these tables, and its
+views have not been written.
 
 .. list-table::
    :header-rows: 1

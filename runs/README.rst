@@ -101,6 +101,23 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 5,788.6
 
+   * - port buffers at their pins, views without output loads; probe from 0191ccb's synthesis (``decoder/tile_view_loads``)
+     - sign-off (not recorded): FAIL on one slew pin (321.3 ps at SS against 320); 27 checks pass
+     - +45.9
+     - 0
+     - - / +17.7
+     - 0
+     - 0
+     - -
+   * - release 1.0 build, clean at 96ac41e with the repairs 20% under the slew and capacitance limits (``release_1_0``)
+     - sign-off: PASS, recorded at 96ac41e and bed2088; ``--release`` PASS (4.7434 mW, IR 0.27% / 0.24%)
+     - +30.9
+     - 0
+     - - / +17.5
+     - 0
+     - 0
+     - 5,790.3
+
 .. list-table:: Top ``decoder``
    :header-rows: 1
 
@@ -401,3 +418,11 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers; drc passes
      - 7,058.7
+   * - release 1.0 build: clean build of 96ac41e (tile views without output loads, tiles' arcs at 0.92 early in the flow), threshold-voltage stage again at bed2088 with 16 rounds, final (``release_1_0``)
+     - whole sign-off run: SIGNOFF FAIL on clocks only (one register clock pin at 69.968 ps at TT against 60); placement and macros open (tool items); flat timing +3.0 ps hold at FF in every mode
+     - +10.428
+     - 0
+     - +12.8 / +3.004
+     - 0
+     - 0 router markers; drc passes
+     - 7,052.9

@@ -1,6 +1,6 @@
 # Clock nets whose register clock pins see too much slew are split in two: a
 # copy of the net's driver (same master, every input on the same net) takes
-# the half of those pins that lies farther from it and is placed at their
+# the part of those pins that lies farther from it and is placed at their
 # centroid, and the driver moves to the centroid of the other half; the
 # net's other loads stay. The
 # copy is clocked as the driver is, so the split adds no stage to either
@@ -55,6 +55,27 @@ proc clock_split_centre {iterms} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# where to cut sinks sorted along one axis: the count of the lower part, at
+# the cut whose wider part spans the least (the median for sinks spread
+# evenly). A cut at the median left a register 82 um from the five others
+# that stayed with their driver on the clean build of commit 96ac41e, and
+# sign-off read 70.0 ps of slew at its clock pin at TT (limit 60).
+proc clock_split_cut {keys} {
+  set count [llength $keys]
+  set best [expr {$count / 2}]
+  set best_span ""
+  for {set cut 1} {$cut < $count} {incr cut} {
+    set low_span [expr {[lindex $keys [expr {$cut - 1}]] - [lindex $keys 0]}]
+    set high_span [expr {[lindex $keys end] - [lindex $keys $cut]}]
+    set span [expr {max($low_span, $high_span)}]
+    if {$best_span eq "" || $span < $best_span} {
+      set best_span $span
+      set best $cut
+    }
+  }
+  return $best
+}
+
 # splits every clock net whose worst sink slew exceeds limit_ps and that has
 # at least min_sinks sinks; returns the number of nets split
 proc clock_split {limit_ps min_sinks} {
@@ -82,7 +103,7 @@ proc clock_split {limit_ps min_sinks} {
     lassign $candidate net driver sinks slew
     set inst [$driver getInst]
     set master [$inst getMaster]
-    # split across the longer side of the sinks' box, at the median
+    # split across the longer side of the sinks' box (clock_split_cut)
     set xs {}
     set ys {}
     foreach iterm $sinks {
@@ -97,7 +118,7 @@ proc clock_split {limit_ps min_sinks} {
       lappend keyed [list [expr {$span_x >= $span_y ? $x : $y}] $iterm]
     }
     set keyed [lsort -integer -index 0 $keyed]
-    set half [expr {[llength $keyed] / 2}]
+    set half [clock_split_cut [lmap pair $keyed {lindex $pair 0}]]
     set low [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
     set high [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
     set driver_box [$inst getBBox]

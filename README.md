@@ -9,7 +9,7 @@ in one of eight identical hardened tiles, and sends matched pairs on a
 and an MBIST controller with a collar per SRAM is run through a JTAG TAP.
 The grid is fed from a bump array at 50 um.
 
-![routed top, K44](runs/decoder/routed.png)
+![routed top, release 1.0 build (bed2088)](runs/decoder/routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review table in
@@ -18,51 +18,51 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off. The tile signs off, and the top's latest build, K44, ends
-SIGNOFF OPEN with only the two items where the sign-off command cannot judge
-an L-shaped hardened block (signoff/pending). The project's flat timing
-misses hold by 7.1 ps at FF (signoff/pending). A clean `make signoff` from
-an empty build folder has not been run with the flow of this state.
+Release 1.0, build of commit bed2088 (clean build of commit 96ac41e, with
+the threshold-voltage stage and the sign-off runs again at bed2088;
+runs/release_1_0.rst): **not cut**. The tile is signed off. The top is not
+signed off: it fails one clock pin's slew, and two items stay open where
+the sign-off command cannot judge an L-shaped hardened block.
 
-The tile `decoder_tile` is the build of commit 0191ccb (flow at d5f3de4, 14
-threads). Its whole `signoff run signoff/decoder_tile.toml --record` at
-commit cd4f98e, with the heaviest burst workload, ends in SIGNOFF PASS (27
-checks passed, the rest not applicable): setup +30.755 ps at SS, hold
-+17.033 ps at FF, 4.7426 mW, IR drop 0.27% on VDD and 0.24% on VSS
-(runs/decoder/heaviest_workload.rst).
+The tile `decoder_tile`, built from an empty build folder at 14 threads,
+ends its `signoff run signoff/decoder_tile.toml --record` in SIGNOFF PASS
+(27 checks passed, the rest not applicable), and its `--release` run in
+SIGNOFF PASS (28 passed): setup +30.907 ps at SS, hold +17.546 ps at FF,
+4.7434 mW with the heaviest burst workload, IR drop 0.27% on VDD and 0.24%
+on VSS.
 
-The top `decoder` is run K44 (runs/decoder/k44_clock_structure.rst): K43's
-placement taken through the tree stage, route and timing ECO with the flow
-of commit ae19af8 and the threshold-voltage stage of commit 3cceb66. It
-adds a clock buffer at each tile clock pin, a branch buffer for each SRAM
-clock, scan chains shared out by clock leaf, and M7 over the tiles for the
-global router. Its whole `signoff run signoff/decoder.toml --record` at
-commit 3cceb66 ends in SIGNOFF OPEN:
+The top `decoder` ends its `signoff run signoff/decoder.toml --record` in
+SIGNOFF FAIL:
 
-- 27 checks pass, among them setup (+15.57 ps at SS) and hold (+4.272 ps
-  at FF) in every mode at every corner, clocks (clock slew 43.535 ps at TT
-  against 60, port register skew 47.4 ps at SS against 62.5), electrical,
-  drc, lvs, routing, ir (1.43% on VDD, 1.50% on VSS) and power (87.974 mW
-  with the heaviest burst workload);
+- 26 checks pass, among them setup (+10.428 ps at SS) and hold (+3.004 ps
+  at FF) in every mode at every corner, electrical, drc, lvs, routing, ir
+  (1.43% on VDD, 1.50% on VSS) and power (87.973 mW with the heaviest
+  burst workload);
+- clocks fails on one pin: the clock pin of
+  `u_cfg_shadow/shadow_spatial[50]` reads 69.968 ps of slew at TT against
+  60 ps. The timing ECO's clock split cut that leaf's 12 registers at the
+  median and left this one 82 um from the five that stayed with the
+  driver. `flow/decoder/clock_split.tcl` now cuts where the wider part
+  spans the least; that change has not been through a build
+  (signoff/pending);
 - placement and macros are open as tool items: the command takes each tile
   as its bounding box, so the cells and SRAMs in the tiles' notches fail
   its padding and overlap tests. The project's floorplan check stands in
-  and passes on K44 (50,522 checks).
+  and passes (50,666 checks).
 
-The same layout before the threshold-voltage stage's leaf swap failed slack
-on one endpoint (hold -1.046 ps at FF into
-`g_memory[1].u_ring/round_number[4]`, a path with no cell left to swap);
-the stage now swaps such an endpoint's leaf buffer one flavour faster.
+`make checks` on this build passes every check: the four-state reset check,
+SLVT share (top 22.76%, tile 0.01%), the scan shift through all 40 chains,
+flat timing in every mode (worst hold +3.0 ps at FF, worst setup +10.4 ps
+at SS), the IR maps of the eight tile placements (runs/decoder/ir: at most
+1.16% on VDD and 1.27% on VSS with the tile's own drop added), the MBIST
+simulation of the final netlists (good SRAMs pass, a stuck cell in SRAM 5
+is found), the floorplan check and the tile clock pin check (13.7 ps at TT
+against 60). Flat and hierarchical hold now agree on paths out of the
+tiles: the tiles' timing views had counted their output load twice
+(runs/decoder/tile_view_loads.rst).
 
-`make checks` on K44: the four-state reset check, SLVT share (top 22.88%,
-tile 0.01%), the scan shift through all 40 chains, the MBIST simulation of
-the netlist (good SRAMs pass, a stuck cell in SRAM 5 is found), the IR maps
-of the eight tile placements (runs/decoder/ir: at most 1.17% on VDD and
-1.27% on VSS with the tile's own drop added), the floorplan check and the
-tile clock pin check (12.1 to 14.7 ps at TT against 60) pass; the first
-five and the floorplan check ran on the layout before the leaf swap, which
-changes one cell's flavour. Flat timing fails hold at FF in every mode by
-7.1 ps on a path from `u_tile4` to the pair slice beside it.
+The hand-off views (`make views`) have not been rebuilt from this build,
+and doc/integration.rst still quotes the figures of the earlier build K43.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
@@ -80,18 +80,17 @@ Known weaknesses, beside the open items in signoff/pending:
   grows at most one grow-phase cycle in three, an edge at weight 255 fills
   in 32 steps, and load, pair and idle cycles grow nothing (doc/spec.rst,
   Burst workload).
-- The tile's setup margin after routing is 31 ps. Its worst path runs from
-  the phase controller through the partner search back to `st_busy`.
+- The tile's setup margin after routing is 31 ps.
 - The snapshot check cannot tell from the ports whether a counter update in
   the capture cycle is copied before or after it.
-- The tiles were balanced within 10 ps on the tree stage's estimate but
-  came out of the route between 43 ps early (east columns) and 28 ps late
-  (west columns) at SS, and the SRAMs 15 to 52 ps before their registers'
-  mean. Some register leaves take 90 to 107 ps at FF on the wire from their
-  level-4 buffer; K44's hold miss before the leaf swap and the flat
-  miss both have such a leaf at the capture end.
-- Hierarchical and flat hold still disagree by about 8 ps on paths out of
-  a tile, and flat timing misses by 7.1 ps at FF.
+- The tiles' registers come out of the route up to 46 ps before the top's
+  at SS, and the SRAMs up to 40 ps before their registers (`make
+  clock-pins` on the release build). Some register leaves take 90 to 107
+  ps at FF on the wire from their level-4 buffer.
+- The tile's timing views hold the late delay of each arc; the top's flow
+  derates the tiles' arcs to 0.92 early to match flat timing, and sign-off
+  keeps 0.95, so it reads paths out of the tiles up to about 7 ps better
+  than the flow.
 - The timing ECO routes the whole netlist in detail again (about 45 minutes
   on 12 to 14 threads), and that route moves hold by up to 9 ps (K44: -4.26
   to -10.82 ps against a repair to +10 ps).
@@ -104,31 +103,32 @@ Known weaknesses, beside the open items in signoff/pending:
   well under their routed slew, so the top relies on the timing ECO's split
   with extracted wires (46 nets on K44).
 
-The tile's figures come from its sign-off run at commit cd4f98e on the
-build of commit 0191ccb; the top's from run K44; the function figures from
-commit cd4f98e.
+Every figure in this section and the next comes from the release 1.0
+build (sign-off runs and checks at commit bed2088) unless it names another
+run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +30.755 ps; top +15.57 ps, met in every mode | tile sign-off (cd4f98e); top K44 sign-off (3cceb66), runs/decoder/k44_clock_structure.rst |
-| hold at FF | 0 ps | tile +17.033 ps; top +4.272 ps in every mode; flat -7.1 ps (signoff/pending) | the same runs; `make flat-timing` on K44 |
+| core clock, setup at SS | 1.25 ns | tile +30.907 ps; top +10.428 ps, met in every mode | release 1.0 build (bed2088), runs/release_1_0.rst |
+| hold at FF | 0 ps | tile +17.546 ps; top +3.004 ps in every mode; flat +3.0 ps in every mode | release 1.0 build (bed2088), runs/release_1_0.rst; `make flat-timing` |
 | `round_cycles` | at most 256 | 137 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
-| SLVT share | at most 28% of cells | tile 0.01%; top 22.88% | `make vt-share` on K44 |
+| SLVT share | at most 28% of cells | tile 0.01%; top 22.76% | `make vt-share` on the release 1.0 build (bed2088), runs/release_1_0.rst |
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | outline | tile at most 11,600 um2, top at most 139,100 um2 | 11,566 um2; 139,064 um2 | tile and top sign-off (`die_area_um2`) |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
-| static IR drop | 0.6% tile share, 1.8% top share, at the heaviest workload's power | tile 0.27% VDD, 0.24% VSS (4.74 mW); top 1.43% VDD, 1.50% VSS (87.97 mW); at the tiles' pins with their own drop at most 1.17% VDD, 1.27% VSS | tile sign-off; K44 sign-off; runs/decoder/ir (`make ir-maps` on K44) |
-| tile clock pin slew | 60 ps at TT | 12.1 to 14.7 ps | `make clock-pins` on K44 |
+| static IR drop | 0.6% tile share, 1.8% top share, at the heaviest workload's power | tile 0.27% VDD, 0.24% VSS (4.74 mW); top 1.43% VDD, 1.50% VSS (87.97 mW); at the tiles' pins with their own drop at most 1.16% VDD, 1.27% VSS | release 1.0 build (bed2088), runs/release_1_0.rst; runs/decoder/ir (`make ir-maps`) |
+| tile clock pin slew | 60 ps at TT | at most 13.7 ps | `make clock-pins` on the release 1.0 build (bed2088), runs/release_1_0.rst |
 | tile cells | about 26,000 | 46,037 | first synthesis |
 | top's own cells | about 16,000 | 45,460 | top synthesis (`synth_cells`, runs/signoff.csv) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 30 and 20 | runs/decoder/mutants.rst (cd4f98e) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top SIGNOFF OPEN: 27 checks pass, placement and macros open as tool items (the project's floorplan check passes) | build/signoff/NAME/report.json; runs/decoder/k44_clock_structure.rst |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (and `--release` PASS); top SIGNOFF FAIL: 26 checks pass, clocks fails on one pin (69.968 ps at TT against 60), placement and macros open as tool items (the project's floorplan check passes) | release 1.0 build (bed2088), runs/release_1_0.rst |
+| clock slew | 60 ps at TT | tile 30.3 ps; top 69.968 ps on one pin (signoff/pending) | release 1.0 build (bed2088) |
 
 ## Building and testing
 
