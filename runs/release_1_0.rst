@@ -38,9 +38,15 @@ Closing lines
    FAIL  clocks       30 of 33 items passed, 1449 s
            fail slew/func/TT: 69.968 ps (at most 60), u_cfg_shadow/shadow_spatial[50]$_DFF_P_/CLK; 1 of 8618 pins over
 
-The tile's ``--release`` run: ``SIGNOFF PASS decoder_tile: 28 passed``. The
-top's ``--release`` run was still running when this record was written;
-with the clock item failing and two items open it cannot pass.
+The ``--release`` runs at bed2088:
+
+.. code-block:: text
+
+   SIGNOFF PASS decoder_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL decoder (not signed off): 27 passed; failed: placement, macros, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars hold the top open on the two tool items (placement and
+macros, which ``--release`` fails as open items) and on the clock slew.
 
 Figures against the last recorded builds
 ----------------------------------------

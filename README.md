@@ -50,6 +50,9 @@ SIGNOFF FAIL:
   its padding and overlap tests. The project's floorplan check stands in
   and passes (50,666 checks).
 
+The top's `--release` run ends in SIGNOFF FAIL on placement, macros and
+clocks (27 passed).
+
 `make checks` on this build passes every check: the four-state reset check,
 SLVT share (top 22.76%, tile 0.01%), the scan shift through all 40 chains,
 flat timing in every mode (worst hold +3.0 ps at FF, worst setup +10.4 ps
