@@ -51,8 +51,11 @@ def write_manifest(arguments):
 
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
-                             capture_output=True, text=True).stdout.strip()
+                             capture_output=True, text=True).stdout.rstrip()
     lines = [f"commit {commit or 'unknown'}{' with uncommitted changes' if changed else ''}"]
+    # the sign-off runs and the IR maps write their records into runs/, so
+    # a build's own checkout shows those files as changed
+    lines += [f"changed: {line[3:]}" for line in changed.splitlines()]
     for path in arguments.report:
         report = load(path)
         lines.append(f"sign-off {report.get('name')}: {report.get('verdict')} ({path}, signoff {report.get('version')})")
