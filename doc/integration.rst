@@ -17,10 +17,11 @@ stand in for them, are listed under Limits and open items.
 Runs
 ----
 
-Every figure in this document comes from one of the runs below and stands in
-a table, so that a new build changes only the tables. The release 1.0 build (commit bed2088,
-runs/release_1_0.rst) has not yet been carried into these tables, and its
-views have not been written.
+Every figure in this document comes from the run below and stands in a
+table, so that a new build changes only the tables. The run is the release
+1.0 build (runs/release_1_0.rst): ``make signoff`` from a clean checkout with
+an empty build folder, both levels to GDS, both sign-off runs and every
+project check, and then ``make views`` from its final databases.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +30,14 @@ views have not been written.
      - Level
      - Sign-off result
      - Results
-   * - tile of commit 0191ccb
+   * - release 1.0 build, commit @COMMIT@
      - ``decoder_tile``
-     - SIGNOFF PASS
+     - @TILE_VERDICT@
      - ``build/decoder_tile``, ``build/signoff/decoder_tile``
-   * - K43, commit c7ffea4
+   * - release 1.0 build, commit @COMMIT@
      - ``decoder``
-     - SIGNOFF OPEN, with two tool items
-     - ``build/decoder``, ``build/signoff/decoder``
+     - @TOP_VERDICT@
+     - ``build/decoder``, ``build/signoff/decoder``, ``build/views``
 
 Hand-off views
 --------------
@@ -173,8 +174,8 @@ the lower row mirrored, with the spine of the top's own logic between them
    :header-rows: 1
 
    * - Item
-     - Top (K43)
-     - Tile (0191ccb)
+     - Top
+     - Tile
    * - outline
      - rectangle, 731.608 x 190.08 um
      - L, 169.992 x 68.04 um less a notch of 24.0 x 46.08 um where the spine
@@ -233,7 +234,7 @@ lands on the M9 straps of its own net under a 16 um pad, and those landings
 are the supply pins of the LEF. M9 straps run vertically and M8 straps
 horizontally, both power only (decoder specification, Power grid).
 
-.. list-table:: Bumps (K43)
+.. list-table:: Bumps
    :header-rows: 1
 
    * - Item
@@ -265,18 +266,18 @@ to the bumps are outside it.
      - bumps to the tiles' M6 pins and the spine's cells
      - 1.8% (11.3 mV)
      - 1.43% on ``VDD``, 1.50% on ``VSS``, both worst at an SRAM
-       (estimate); 87.54 mW at SS
-     - K43
+       (estimate); 87.97 mW at SS
+     - release 1.0 build, sign-off run
    * - tile
      - M6 pins to the tile's cells
      - 0.6% (3.8 mV)
-     - 0.26%; 4.68 mW at SS
-     - 0191ccb
+     - 0.27% on ``VDD``, 0.24% on ``VSS``; 4.743 mW at SS
+     - release 1.0 build, sign-off run
    * - both, at each of the eight tile placements
      - bumps to the tile's cells
      - 2.4%
-     - at most 1.14% on ``VDD`` and 1.25% on ``VSS``
-     - K43 with the tile, ``make ir-maps``
+     - at most 1.16% on ``VDD`` and 1.27% on ``VSS``
+     - release 1.0 build, ``make ir-maps``
 
 The block's power counts each SRAM at 3 mW, which is an estimate.
 
@@ -302,41 +303,53 @@ relation in their clock tree paths.
    * - Clock
      - Port (edge)
      - Period
-     - Insertion at SS, TT, FF (K43)
-     - Port register skew at SS (K43)
+     - Insertion at SS, TT, FF
+     - Port register skew at SS
    * - core
      - ``clk`` (west)
      - 1.25 ns; 10 ns in shift
-     - 0.554, 0.431, 0.362 ns
-     - 50.2 ps (limit 62.5)
+     - 0.568, 0.443, 0.374 ns
+     - 50.6 ps (limit 62.5)
    * - fabric
      - ``hclk`` (south)
      - 5 ns; 10 ns in shift
-     - 0.357, 0.273, 0.226 ns
-     - 42.7 ps (limit 250)
+     - 0.344, 0.263, 0.217 ns
+     - 36.8 ps (limit 250)
    * - test
      - ``tck`` (south)
      - 40 ns
-     - 0.128, 0.100, 0.084 ns
-     - 22.2 ps (limit 2,000)
+     - 0.131, 0.103, 0.087 ns
+     - 19.9 ps (limit 2,000)
    * - tile core clock
      - ``clk`` of ``decoder_tile``
      - as ``clk``
-     - 0.192, 0.142, 0.113 ns from the tile's pin (0191ccb)
-     - 12.5 ps (0191ccb)
+     - 0.193, 0.142, 0.114 ns from the tile's pin
+     - 11.4 ps
 
 .. list-table:: Clock trees
    :header-rows: 1
 
    * - Figure
-     - Top (K43)
-     - Tile (0191ccb)
-   * - worst clock pin slew at TT
-     - 46.2 ps (limit 60)
-     - 29.7 ps (limit 60)
+     - Top
+     - Tile
+   * - worst clock pin slew at TT, as sign-off counts it (the level's own
+       registers and SRAMs)
+     - 70.0 ps (limit 60; fails on one register)
+     - 30.3 ps (limit 60)
+   * - worst slew at a tile's clock pin at TT (``make clock-pins``)
+     - 13.7 ps (limit 60)
+     -
    * - clock skew at the level's own registers
-     - 98.6 ps
-     - 22.8 ps
+     - 107.9 ps
+     - 22.0 ps
+   * - tiles' registers against the top's mean arrival at TT
+       (``make clock-pins``)
+     - -32.2 to +16.7 ps
+     -
+   * - SRAM clock pins against the mean of their write and read registers
+       at TT (``make clock-pins``)
+     - down to -34.4 ps (the SRAM clocked early)
+     -
 
 Resets and start-up
 -------------------
@@ -495,7 +508,7 @@ core reset to ``rst_n`` directly, without the synchronizer, for capture.
 The shift simulation of the final netlists (``make scan-shift``) held
 ``rst_n``, ``hresetn`` and ``trst_n`` low and every other input at 0.
 
-.. list-table:: Scan chains (K43 with the tile of 0191ccb)
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Chains
@@ -506,16 +519,20 @@ The shift simulation of the final netlists (``make scan-shift``) held
      - ``clk``
      - 840 (``c`` = 0) or 841
      - chain ``4t`` as shifted in, the others inverted
-   * - 32 to 36, the top's core flops
+   * - 32 to 36, the top's core flops, stitched after the clock tree in the
+       order of its leaves
      - ``clk``
-     - 1,324 or 1,325
-     - 34 and 36 inverted
-   * - 37 to 39, the top's fabric flops
+     - 1,322, 1,337, 1,322, 1,327 and 1,314
+     - 33 and 35 inverted
+   * - 37 to 39, the top's fabric flops, stitched in the same way
      - ``hclk``
-     - 644 or 645
-     - 38 and 39 inverted
+     - 653, 634 and 647
+     - 37 and 39 inverted
 
-The longest chain, 1,325 flops, loads in 13.25 us at the shift period.
+The longest chain, 1,337 flops, loads in 13.37 us at the shift period.
+The lengths and inversions of the top's chains are set by the routed
+clock tree, so they change with each build; the shift simulation writes
+them for each build (``build/scan_shift/decoder/chains.svh``).
 
 MBIST
 ~~~~~
@@ -563,7 +580,7 @@ synchronizers, so done rises about 6.4 us after run = 1 on an idle
 datapath. A
 fail flag is sticky in each SRAM's collar and stays in MBIST_STATUS until the
 next run, across a TAP reset. Only a core reset stops a running test. The
-MBIST simulation of the final netlists (``make mbist-netlist``, K43) read
+MBIST simulation of the final netlists (``make mbist-netlist``) read
 status ``0000000001`` with good SRAMs and ``0010000011`` with a stuck cell in
 SRAM 5.
 
@@ -574,31 +591,32 @@ Limits and open items
    :header-rows: 1
 
    * - Item
-     - State (K43)
+     - State
      - What stands in
    * - sign-off placement and macros
      - open as tool items: the command takes each tile as its bounding box,
        so the cells and SRAMs in the notches fail its padding and overlap
-       tests
+       tests (8 tiles in padding, 19,401 overlaps)
      - ``make floorplan-check``: nothing over a tile's L, each SRAM with its
-       2 um halo inside its notch; passes
+       2 um halo inside its notch (50,666 checks); passes, and fails on a
+       copy with a cell moved onto an L
+   * - clock slew at the top's registers
+     - @CLOCK_SLEW_STATE@
+     - none
    * - timing across the levels
-     - the hierarchical timing rests on the tile's Liberty; flat hold
-       margin +0.4 ps at FF in func and mbist, +2.5 ps in shift, against
-       +3.832 ps hierarchical
+     - the hierarchical timing rests on the tile's Liberty, which holds the
+       late delay of each arc; flat hold +3.0 ps at FF in func, shift and
+       mbist, against +3.004 ps hierarchical
      - ``make flat-timing`` on both final netlists; passes
+   * - slew at the tiles' clock pins
+     - the sign-off's clock slew check does not count a hardened block's
+       clock pin, and the tile's Liberty indexes its arcs by output load
+       only; each tile pin has a driver of its own at the pin
+     - ``make clock-pins`` on the routed top: 13.7 ps at TT against the
+       kit's 60 ps; passes
    * - SRAM timing and power
      - typical-only view, derated by 10%; 3 mW an SRAM
      - none; every figure on them is an estimate
-   * - slew at the tiles' clock pins
-     - 70 to 139 ps at TT when last measured (K40e); the sign-off's clock
-       slew check does not count a hardened block's clock pin, and the
-       tile's Liberty indexes its arcs by output load only
-     - none
-   * - hold margin inside the SRAM paths
-     - each SRAM is clocked late against the registers that write it, and
-       most hold buffers of the top sit on its inputs
-     - the hierarchical and flat hold figures above
 
-The block's figures will change with the next build. The views of that
-build come from ``make views`` and carry their own ``MANIFEST``.
+The views of the build carry their own ``MANIFEST``, which names the commit
+and the verdict of both sign-off runs.
