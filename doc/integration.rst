@@ -30,13 +30,13 @@ project check, and then ``make views`` from its final databases.
      - Level
      - Sign-off result
      - Results
-   * - release 1.0 build, commit @COMMIT@
+   * - release 1.0 build, commit d1f43e0
      - ``decoder_tile``
-     - @TILE_VERDICT@
+     - SIGNOFF PASS; ``--release`` PASS
      - ``build/decoder_tile``, ``build/signoff/decoder_tile``
-   * - release 1.0 build, commit @COMMIT@
+   * - release 1.0 build, commit d1f43e0
      - ``decoder``
-     - @TOP_VERDICT@
+     - SIGNOFF OPEN on the two tool items alone (sign-off run again at c12149c, on the same layout, without a stale pending row); ``--release`` FAIL on the same two items
      - ``build/decoder``, ``build/signoff/decoder``, ``build/views``
 
 Hand-off views
@@ -48,8 +48,11 @@ sign-off run of each level. It first checks that every database, GDS,
 abstract and SDC that it reads is, by its SHA-256, the file that the sign-off
 run judged (the run's ``report.json``), and it stops on any other. It fails
 when a view is missing or empty. Every view is written afresh at each call,
-and ``MANIFEST`` records the commit, the verdict of both sign-off runs and
-the size and SHA-256 of every view.
+and ``MANIFEST`` records the commit, the files that the checkout shows as
+changed (the sign-off runs and the IR maps write their records into
+``runs/``), the verdict of both sign-off runs and the size and SHA-256 of
+every view. The release 1.0 views were written at commit c12149c, whose
+flow files are those of d1f43e0.
 
 .. list-table:: Views of the tile (``decoder_tile/``)
    :header-rows: 1
@@ -308,18 +311,18 @@ relation in their clock tree paths.
    * - core
      - ``clk`` (west)
      - 1.25 ns; 10 ns in shift
-     - 0.568, 0.443, 0.374 ns
+     - 0.563, 0.439, 0.370 ns
      - 50.6 ps (limit 62.5)
    * - fabric
      - ``hclk`` (south)
      - 5 ns; 10 ns in shift
-     - 0.344, 0.263, 0.217 ns
-     - 36.8 ps (limit 250)
+     - 0.349, 0.267, 0.221 ns
+     - 60.4 ps (limit 250)
    * - test
      - ``tck`` (south)
      - 40 ns
-     - 0.131, 0.103, 0.087 ns
-     - 19.9 ps (limit 2,000)
+     - 0.131, 0.102, 0.087 ns
+     - 20.2 ps (limit 2,000)
    * - tile core clock
      - ``clk`` of ``decoder_tile``
      - as ``clk``
@@ -333,22 +336,22 @@ relation in their clock tree paths.
      - Top
      - Tile
    * - worst clock pin slew at TT, as sign-off counts it (the level's own
-       registers and SRAMs)
-     - 70.0 ps (limit 60; fails on one register)
+       registers)
+     - 43.0 ps (limit 60)
      - 30.3 ps (limit 60)
    * - worst slew at a tile's clock pin at TT (``make clock-pins``)
-     - 13.7 ps (limit 60)
+     - 14.1 ps (limit 60)
      -
    * - clock skew at the level's own registers
-     - 107.9 ps
+     - 117.3 ps
      - 22.0 ps
    * - tiles' registers against the top's mean arrival at TT
        (``make clock-pins``)
-     - -32.2 to +16.7 ps
+     - -29.6 ps (``u_tile4``) to +66.7 ps (``u_tile2``)
      -
    * - SRAM clock pins against the mean of their write and read registers
        at TT (``make clock-pins``)
-     - down to -34.4 ps (the SRAM clocked early)
+     - -12.8 to -27.7 ps (each SRAM clocked early)
      -
 
 Resets and start-up
@@ -522,14 +525,14 @@ The shift simulation of the final netlists (``make scan-shift``) held
    * - 32 to 36, the top's core flops, stitched after the clock tree in the
        order of its leaves
      - ``clk``
-     - 1,322, 1,337, 1,322, 1,327 and 1,314
+     - 1,324, 1,335, 1,324, 1,325 and 1,314
      - 33 and 35 inverted
    * - 37 to 39, the top's fabric flops, stitched in the same way
      - ``hclk``
-     - 653, 634 and 647
-     - 37 and 39 inverted
+     - 649, 639 and 646
+     - 37 and 38 inverted
 
-The longest chain, 1,337 flops, loads in 13.37 us at the shift period.
+The longest chain, 1,335 flops, loads in 13.35 us at the shift period.
 The lengths and inversions of the top's chains are set by the routed
 clock tree, so they change with each build; the shift simulation writes
 them for each build (``build/scan_shift/decoder/chains.svh``).
@@ -598,21 +601,18 @@ Limits and open items
        so the cells and SRAMs in the notches fail its padding and overlap
        tests (8 tiles in padding, 19,401 overlaps)
      - ``make floorplan-check``: nothing over a tile's L, each SRAM with its
-       2 um halo inside its notch (50,666 checks); passes, and fails on a
+       2 um halo inside its notch (50,650 checks); passes, and fails on a
        copy with a cell moved onto an L
-   * - clock slew at the top's registers
-     - @CLOCK_SLEW_STATE@
-     - none
    * - timing across the levels
      - the hierarchical timing rests on the tile's Liberty, which holds the
        late delay of each arc; flat hold +3.0 ps at FF in func, shift and
-       mbist, against +3.004 ps hierarchical
+       mbist, against +3.358 ps hierarchical
      - ``make flat-timing`` on both final netlists; passes
    * - slew at the tiles' clock pins
      - the sign-off's clock slew check does not count a hardened block's
        clock pin, and the tile's Liberty indexes its arcs by output load
        only; each tile pin has a driver of its own at the pin
-     - ``make clock-pins`` on the routed top: 13.7 ps at TT against the
+     - ``make clock-pins`` on the routed top: 14.1 ps at TT against the
        kit's 60 ps; passes
    * - SRAM timing and power
      - typical-only view, derated by 10%; 3 mW an SRAM

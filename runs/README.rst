@@ -109,8 +109,16 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - -
-   * - release 1.0 build, clean at 96ac41e with the repairs 20% under the slew and capacitance limits (``release_1_0``)
+   * - first release build, clean at 96ac41e with the repairs 20% under the slew and capacitance limits (``release_build_bed2088``)
      - sign-off: PASS, recorded at 96ac41e and bed2088; ``--release`` PASS (4.7434 mW, IR 0.27% / 0.24%)
+     - +30.9
+     - 0
+     - - / +17.5
+     - 0
+     - 0
+     - 5,790.3
+   * - release 1.0 build, clean at d1f43e0; the tile's inputs are those of the first release build (``release_1_0``)
+     - sign-off: PASS; ``--release`` PASS; every figure as in the first release build
      - +30.9
      - 0
      - - / +17.5
@@ -418,7 +426,7 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers; drc passes
      - 7,058.7
-   * - release 1.0 build: clean build of 96ac41e (tile views without output loads, tiles' arcs at 0.92 early in the flow), threshold-voltage stage again at bed2088 with 16 rounds, final (``release_1_0``)
+   * - first release build: clean build of 96ac41e (tile views without output loads, tiles' arcs at 0.92 early in the flow), threshold-voltage stage again at bed2088 with 16 rounds, final (``release_build_bed2088``)
      - whole sign-off run: SIGNOFF FAIL on clocks only (one register clock pin at 69.968 ps at TT against 60); placement and macros open (tool items); flat timing +3.0 ps hold at FF in every mode
      - +10.428
      - 0
@@ -426,3 +434,11 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers; drc passes
      - 7,052.9
+   * - release 1.0 build: clean build of d1f43e0 (clock split at the cut where the wider part spans least), final; sign-off again at c12149c without the stale slew row (``release_1_0``)
+     - whole sign-off run: SIGNOFF OPEN, only placement and macros (tool items) open; ``--release`` fails only placement and macros; every project check passes; flat timing +3.0 ps hold at FF, +0.4 ps setup at SS
+     - +0.447
+     - 0
+     - +19.6 / +3.358
+     - 0
+     - 0 router markers; drc passes
+     - 7,049.7

@@ -2,19 +2,19 @@ name,figure,value
 decoder,bench_accept_cycles,24
 decoder,bench_round_cycles,137
 decoder,bench_weight_latency_cycles,12
-decoder,cell_area_um2,7052.93
+decoder,cell_area_um2,7049.68
 decoder,core_area_um2,137075
 decoder,die_area_um2,139064
 decoder,excepted_endpoints,12738
 decoder,exceptions,15
-decoder,hold_slack_ns,0.003004
+decoder,hold_slack_ns,0.003358
 decoder,max_delays_ns,1.25
 decoder,period_ns,1.25
-decoder,power_mw,87.9725
-decoder,setup_slack_ns,0.010428
+decoder,power_mw,87.9667
+decoder,setup_slack_ns,0.000447
 decoder,synth_cells,45460
 decoder,timed_endpoints,55686
-decoder,wire_length_um,607254
+decoder,wire_length_um,609605
 decoder_tile,bench_accept_cycles,24
 decoder_tile,bench_round_cycles,137
 decoder_tile,bench_weight_latency_cycles,12

@@ -123,7 +123,7 @@ Outcome
 -------
 
 The clean build of commit 96ac41e, with its threshold-voltage stage run
-again at bed2088 (runs/release_1_0.rst), is the first top built with these
+again at bed2088 (runs/release_build_bed2088.rst), is the first top built with these
 views. Its worst hold at FF is +3.0 ps in flat timing in func, shift and
 mbist, and +3.004 ps in sign-off's hierarchical timing, at the endpoint that
 the stage aimed at 3 ps; K44 read -7.1 ps flat against +4.272 ps

@@ -9,7 +9,7 @@ in one of eight identical hardened tiles, and sends matched pairs on a
 and an MBIST controller with a collar per SRAM is run through a JTAG TAP.
 The grid is fed from a bump array at 50 um.
 
-![routed top, release 1.0 build (bed2088)](runs/decoder/routed.png)
+![routed top, release 1.0 build (d1f43e0)](runs/decoder/routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review table in
@@ -18,54 +18,51 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0, build of commit bed2088 (clean build of commit 96ac41e, with
-the threshold-voltage stage and the sign-off runs again at bed2088;
-runs/release_1_0.rst): **not cut**. The tile is signed off. The top is not
-signed off: it fails one clock pin's slew, and two items stay open where
-the sign-off command cannot judge an L-shaped hardened block.
+Release 1.0: the design and flow files of commit d1f43e0, built from a
+clean checkout with an empty build folder (runs/release_1_0.rst); the
+commits after it change only records, the pending rows' text and the views'
+manifest script. The tile is signed off. The top is
+**not signed off**: every check that the sign-off command can judge passes,
+and two items stay open because the command cannot judge an L-shaped
+hardened block.
 
-The tile `decoder_tile`, built from an empty build folder at 14 threads,
-ends its `signoff run signoff/decoder_tile.toml --record` in SIGNOFF PASS
-(27 checks passed, the rest not applicable), and its `--release` run in
-SIGNOFF PASS (28 passed): setup +30.907 ps at SS, hold +17.546 ps at FF,
-4.7434 mW with the heaviest burst workload, IR drop 0.27% on VDD and 0.24%
-on VSS.
+The tile `decoder_tile`, built at 14 threads, ends its `signoff run
+signoff/decoder_tile.toml --record` in SIGNOFF PASS (27 checks passed, the
+rest not applicable), and its `--release` run in SIGNOFF PASS (28 passed):
+setup +30.907 ps at SS, hold +17.546 ps at FF, 4.7434 mW with the heaviest
+burst workload, IR drop 0.27% on VDD and 0.24% on VSS.
 
 The top `decoder` ends its `signoff run signoff/decoder.toml --record` in
-SIGNOFF FAIL:
+SIGNOFF OPEN (not signed off):
 
-- 26 checks pass, among them setup (+10.428 ps at SS) and hold (+3.004 ps
-  at FF) in every mode at every corner, electrical, drc, lvs, routing, ir
-  (1.43% on VDD, 1.50% on VSS) and power (87.973 mW with the heaviest
-  burst workload);
-- clocks fails on one pin: the clock pin of
-  `u_cfg_shadow/shadow_spatial[50]` reads 69.968 ps of slew at TT against
-  60 ps. The timing ECO's clock split cut that leaf's 12 registers at the
-  median and left this one 82 um from the five that stayed with the
-  driver. `flow/decoder/clock_split.tcl` now cuts where the wider part
-  spans the least; that change has not been through a build
-  (signoff/pending);
+- 27 checks pass, among them setup (+0.447 ps at SS) and hold (+3.358 ps
+  at FF) in every mode at every corner, clocks (worst clock pin 42.995 ps
+  at TT against 60), electrical, drc, lvs, routing, ir (1.43% on VDD,
+  1.50% on VSS) and power (87.967 mW with the heaviest burst workload);
 - placement and macros are open as tool items: the command takes each tile
   as its bounding box, so the cells and SRAMs in the tiles' notches fail
-  its padding and overlap tests. The project's floorplan check stands in
-  and passes (50,666 checks).
+  its padding and overlap tests (8 tiles, 19,401 overlaps). The project's
+  floorplan check stands in and passes (50,650 checks).
 
-The top's `--release` run ends in SIGNOFF FAIL on placement, macros and
-clocks (27 passed).
+Its `--release` run ends in SIGNOFF FAIL on placement and macros alone (28
+passed), the same two tool items.
+
+The first sign-off run of the top in the release build failed only on the
+pending row of the earlier build's clock slew miss, which this build no
+longer has; the row was removed (commit aaedeb4) and the top's sign-off
+run was repeated on the same layout.
 
 `make checks` on this build passes every check: the four-state reset check,
-SLVT share (top 22.76%, tile 0.01%), the scan shift through all 40 chains,
-flat timing in every mode (worst hold +3.0 ps at FF, worst setup +10.4 ps
-at SS), the IR maps of the eight tile placements (runs/decoder/ir: at most
-1.16% on VDD and 1.27% on VSS with the tile's own drop added), the MBIST
-simulation of the final netlists (good SRAMs pass, a stuck cell in SRAM 5
-is found), the floorplan check and the tile clock pin check (13.7 ps at TT
-against 60). Flat and hierarchical hold now agree on paths out of the
-tiles: the tiles' timing views had counted their output load twice
-(runs/decoder/tile_view_loads.rst).
+SLVT share (top 22.83%, tile 0.01%), the scan shift through all 40
+chains, flat timing in every mode (worst hold +3.0 ps at FF, worst setup
++0.4 ps at SS), the IR maps of the eight tile placements (runs/decoder/ir:
+at most 1.16% on VDD and 1.27% on VSS with the tile's own drop added), the
+MBIST simulation of the final netlists (good SRAMs pass, a stuck cell in
+SRAM 5 is found), the floorplan check and the tile clock pin check
+(14.1 ps at TT against 60).
 
-The hand-off views (`make views`) have not been rebuilt from this build,
-and doc/integration.rst still quotes the figures of the earlier build K43.
+The hand-off views come from `make views` on this build; doc/integration.rst
+lists them and carries this build's figures.
 
 The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
 lines and branches runs in CI at both levels.
@@ -83,13 +80,32 @@ Known weaknesses, beside the open items in signoff/pending:
   grows at most one grow-phase cycle in three, an edge at weight 255 fills
   in 32 steps, and load, pair and idle cycles grow nothing (doc/spec.rst,
   Burst workload).
-- The tile's setup margin after routing is 31 ps.
+- The top's setup margin at SS is +0.447 ps (flat +0.4 ps), on the path
+  from `u_readout_if/beat_patch[1]` to
+  `u_weight_unit/g_lane[5].u_lane/cal_q[2]`; the first release build had
+  +10.4 ps. The timing ECO repairs setup to a margin of 0. The tile's setup
+  margin after routing is 31 ps.
 - The snapshot check cannot tell from the ports whether a counter update in
   the capture cycle is copied before or after it.
-- The tiles' registers come out of the route up to 46 ps before the top's
-  at SS, and the SRAMs up to 40 ps before their registers (`make
-  clock-pins` on the release build). Some register leaves take 90 to 107
-  ps at FF on the wire from their level-4 buffer.
+- The tiles' registers come out of the route from 42.6 ps before the
+  top's mean (`u_tile4`) to 66.1 ps after it (`u_tile3`) at SS; tiles 0
+  to 3 are the late ones, 56 to 66 ps, where the first release build had
+  them at most 16.7 ps late at TT. The SRAMs are clocked 17 to 33
+  ps before their registers at SS (`make clock-pins`). Timing at both
+  levels passes with these arrivals. The tree stage, on the placement
+  estimate of the wires, had put every tile within 8.1 ps of the top's
+  mean, as in the first release build. The routed wire moved them: the
+  branch that feeds tiles 0 to 3 (`clknet_1_0_1_clk`, one net from
+  `clkbuf_1_0_1_clk` to `clkbuf_leaf_0_clk` and `clkbuf_leaf_5_clk`) came out of the ECO's route
+  at 217.5 um, 192 um of it on M4 and M5 with 100 vias, where the first
+  release build routed it at 182.3 um, 80 um of it on M6, with 47 vias. Its
+  stage to `u_tile0/clk` takes 115.3 ps at TT against 82.4 ps. The flow
+  lets every clock net take M4 to M7 and gives none a wider rule, so the
+  router is free to move such a long branch from M6 to M4 and M5 from one
+  build to the next. Holding the tile branches to M6 and M7 is the next step;
+  it has not been built.
+  Some register leaves take 90 to 107 ps at FF on the wire from their
+  level-4 buffer (K44).
 - The tile's timing views hold the late delay of each arc; the top's flow
   derates the tiles' arcs to 0.92 early to match flat timing, and sign-off
   keeps 0.95, so it reads paths out of the tiles up to about 7 ps better
@@ -104,34 +120,33 @@ Known weaknesses, beside the open items in signoff/pending:
   ECO's route.
 - The placement estimate that the tree stage reads puts some clock nets
   well under their routed slew, so the top relies on the timing ECO's split
-  with extracted wires (46 nets on K44).
+  with extracted wires (25 nets in the release build).
 
 Every figure in this section and the next comes from the release 1.0
-build (sign-off runs and checks at commit bed2088) unless it names another
-run.
+build (commit d1f43e0, runs/release_1_0.rst) unless it names another run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +30.907 ps; top +10.428 ps, met in every mode | release 1.0 build (bed2088), runs/release_1_0.rst |
-| hold at FF | 0 ps | tile +17.546 ps; top +3.004 ps in every mode; flat +3.0 ps in every mode | release 1.0 build (bed2088), runs/release_1_0.rst; `make flat-timing` |
+| core clock, setup at SS | 1.25 ns | tile +30.907 ps; top +0.447 ps, met in every mode | release 1.0 build, runs/release_1_0.rst |
+| hold at FF | 0 ps | tile +17.546 ps; top +3.358 ps in every mode; flat +3.0 ps in every mode | release 1.0 build, runs/release_1_0.rst; `make flat-timing` |
 | `round_cycles` | at most 256 | 137 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
-| SLVT share | at most 28% of cells | tile 0.01%; top 22.76% | `make vt-share` on the release 1.0 build (bed2088), runs/release_1_0.rst |
+| SLVT share | at most 28% of cells | tile 0.01%; top 22.83% | `make vt-share` on the release 1.0 build, runs/release_1_0.rst |
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | outline | tile at most 11,600 um2, top at most 139,100 um2 | 11,566 um2; 139,064 um2 | tile and top sign-off (`die_area_um2`) |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
-| static IR drop | 0.6% tile share, 1.8% top share, at the heaviest workload's power | tile 0.27% VDD, 0.24% VSS (4.74 mW); top 1.43% VDD, 1.50% VSS (87.97 mW); at the tiles' pins with their own drop at most 1.16% VDD, 1.27% VSS | release 1.0 build (bed2088), runs/release_1_0.rst; runs/decoder/ir (`make ir-maps`) |
-| tile clock pin slew | 60 ps at TT | at most 13.7 ps | `make clock-pins` on the release 1.0 build (bed2088), runs/release_1_0.rst |
+| static IR drop | 0.6% tile share, 1.8% top share, at the heaviest workload's power | tile 0.27% VDD, 0.24% VSS (4.74 mW); top 1.43% VDD, 1.50% VSS (87.97 mW); at the tiles' pins with their own drop at most 1.16% VDD, 1.27% VSS | release 1.0 build, runs/release_1_0.rst; runs/decoder/ir (`make ir-maps`) |
+| tile clock pin slew | 60 ps at TT | at most 14.1 ps | `make clock-pins` on the release 1.0 build, runs/release_1_0.rst |
 | tile cells | about 26,000 | 46,037 | first synthesis |
 | top's own cells | about 16,000 | 45,460 | top synthesis (`synth_cells`, runs/signoff.csv) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 30 and 20 | runs/decoder/mutants.rst (cd4f98e) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (and `--release` PASS); top SIGNOFF FAIL: 26 checks pass, clocks fails on one pin (69.968 ps at TT against 60), placement and macros open as tool items (the project's floorplan check passes) | release 1.0 build (bed2088), runs/release_1_0.rst |
-| clock slew | 60 ps at TT | tile 30.3 ps; top 69.968 ps on one pin (signoff/pending) | release 1.0 build (bed2088) |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (and `--release` PASS); top SIGNOFF OPEN: 27 checks pass, placement and macros open as tool items (the project's floorplan check passes); `--release` FAIL on the same two items | release 1.0 build, runs/release_1_0.rst |
+| clock slew | 60 ps at TT | tile 30.3 ps; top 42.995 ps | release 1.0 build, runs/release_1_0.rst |
 
 ## Building and testing
 
