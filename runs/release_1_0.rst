@@ -200,6 +200,13 @@ takes 115.3 ps at TT against 82.4 ps. Timing passes at both levels with
 these arrivals. The flow lets every clock net take M4 to M7; holding the
 tile branches to M6 and M7 is the next step, and has not been built.
 
+CI
+--
+
+``.ci/run`` passed on commit c12149c from a fresh clone with an empty HOME
+(rc 0, 1,058 s). The commit that records this build changes only records
+and documents.
+
 What failed or went unchecked
 -----------------------------
 
