@@ -176,8 +176,12 @@ The status gives the result of the covering run on the current design.
      - high
      - The core holds an apply-needed flag, set by reset and cleared by a
        copy, whose synchronized level makes the fabric start an apply
-       (Decoder specification, Registers and crossings).
-     - testbench run ``reset_core`` (a one-cycle pulse of ``rst_n``)
+       (Decoder specification, Registers and crossings). The reset
+       synchronizer holds every core reset for 17 ``clk`` edges, so the
+       fabric also clears the SNAP registers (Decoder specification,
+       Clocks, resets and modes).
+     - testbench run ``reset_core`` (a one-cycle pulse of ``rst_n``, and
+       pulses of 300 ps to 2.5 ns read back through SNAP_ROUNDS)
      - passed
    * - SR-4
      - A new spatial weight, applied while a tile is in mid-round, reaches

@@ -368,7 +368,8 @@ specification, Ports during reset).
      - Alone it
      - First access after its release
    * - ``rst_n``, asynchronous assertion, released through a two-stage
-       synchronizer and one more register to the tiles
+       synchronizer on the 17th ``clk`` edge after it rises, and one more
+       register to the tiles
      - resets the readout state, weight pipeline, rings, tiles, pair
        collection, shadow registers and core status, and aborts a running
        MBIST; ``ro_ready`` and ``pr_valid`` are 0 from the moment it falls;
@@ -383,7 +384,8 @@ specification, Ports during reset).
        control registers on the second ``hclk`` edge after it is sampled
        low; the core keeps its shadow registers and goes on decoding
      - a transfer in the first cycle after release is accepted with no wait
-       state
+       state; an acknowledge from the core to a request that the reset
+       cleared is ignored, and a new request waits until it has fallen
    * - ``trst_n``, asynchronous, TAP only
      - puts the TAP in Test-Logic-Reset with IDCODE selected and clears the
        MBIST run bit; a running test ends normally, and done and the fail

@@ -173,7 +173,8 @@ A reset of one domain alone changes only the ports of that domain.
        ``hresetn`` is sampled low. A transfer in the first cycle after
        release is accepted with no wait state: a write to one of these
        registers takes effect in place of the clear, and a read returns its
-       reset value.
+       reset value. The apply and snapshot requests clear at once, and
+       STATUS shows them pending again only for a new command.
    * - ``trst_n`` low
      - ``tms`` and ``tdi`` are ignored and the TAP is held in
        Test-Logic-Reset.
@@ -182,7 +183,7 @@ A reset of one domain alone changes only the ports of that domain.
        ``pr_valid`` are 0 while ``rst_n`` is low, and the core takes the
        reset only at a rising edge of ``clk`` at which ``rst_n`` is low, so
        a pulse that spans no rising edge resets nothing. The synchronizer
-       still sees such a pulse, so ``test_mode`` must stay at 1 for two
+       still sees such a pulse, so ``test_mode`` must stay at 1 for 17
        more ``clk`` cycles after ``rst_n`` rises.
 
 Inside the tile, ``rst_n`` is synchronous. From the first rising edge of

@@ -43,7 +43,10 @@ Clocks, resets and modes
 The three clocks are asynchronous to each other.
 
 ``rst_n`` resets the core. It is asserted asynchronously and released
-synchronously by a two-stage reset synchronizer. The synchronized reset is
+synchronously by a two-stage reset synchronizer on the 17th rising edge of
+``clk`` after ``rst_n`` rises. Every core reset therefore lasts at least four
+``hclk`` periods, which the fabric's synchronizer needs to see a short pulse
+of ``rst_n``. The synchronized reset is
 registered once more and sent to every tile as a synchronous ``rst_n``. All
 functional flops have a synchronous reset or none, because no ASAP7 scan flop
 has an asynchronous reset. ``ro_ready`` and ``pr_valid`` are gated by the
@@ -246,11 +249,8 @@ entry invalid, and the next round overwrites it.
      - ``[39:32]``
      - spatial weight of this tile, from the shadow at the time of writing
    * - 3
-     - ``[47:40]``
-     - 0
-   * - 3
-     - ``[63:48]``
-     - write time, the low 16 bits of the core cycle counter when the
+     - ``[63:40]``
+     - write time, the low 24 bits of the core cycle counter when the
        round's last beat for this tile was accepted
 
 The ring controller writes words 0 to 2 as they arrive, builds word 3 from
@@ -269,7 +269,10 @@ after beat 2, which gives the X tile's ring the cycle it needs to write word
 
 Weight-path latency for a tile is counted from the acceptance of the round's
 last beat for that tile (beat 2 for X, beat 5 for Z) to the tile's
-acceptance of ``wl_last``. The core keeps the largest latency since reset.
+acceptance of ``wl_last``. The core keeps the largest latency since reset,
+saturating at 65,535 cycles. A ring that holds entries but loads none for
+65,535 cycles saturates the latency of the entry it loads next, because
+within 64 entries only such a stall lets a write time wrap.
 
 .. list-table:: Weight-path latency without contention
    :header-rows: 1

@@ -71,7 +71,7 @@ class Entry:
             defects=words[3] & 0xFFFFFF,
             round_number=(words[3] >> 24) & 0xFF,
             spatial_weight=(words[3] >> 32) & 0xFF,
-            write_time=(words[3] >> 48) & 0xFFFF,
+            write_time=(words[3] >> 40) & 0xFFFFFF,
         )
 
 

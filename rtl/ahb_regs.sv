@@ -52,6 +52,7 @@ module ahb_regs (
   localparam logic [31:0] ID_VALUE = 32'h4E51_0001;
   localparam logic [31:0] SPATIAL_RESET = 32'h4040_4040;
   localparam logic [31:0] CAL_RESET = 32'hFFFF_FFFF;
+  localparam logic [2:0] STALE_CYCLES = 3'd5;
 
   // word addresses
   localparam logic [9:0] WORD_ID = 10'h000;
@@ -105,8 +106,14 @@ module ahb_regs (
   logic                 apply_pending;
   logic                 apply_auto;
   logic                 apply_done;
+  logic                 apply_wait;
+  logic [2:0]           apply_stale_count;
+  logic                 apply_stale;
   logic                 snap_pending;
   logic                 snap_capture;
+  logic                 snap_wait;
+  logic [2:0]           snap_stale_count;
+  logic                 snap_stale;
 
   logic                 ctrl_enable;
   logic                 ctrl_flush;
@@ -119,8 +126,6 @@ module ahb_regs (
   logic [SNAP_BITS-1:0] snap_held;
 
   // core levels
-  // The synchronizers are left out of hresetn, so an acknowledge still high
-  // from before the reset keeps the handshake pending instead of ending a new one.
   bit_sync u_apply_ack_sync (
     .clk   (hclk),
     .rst_n (1'b1),
@@ -232,32 +237,63 @@ module ahb_regs (
     end
   end
 
+  // Stale acknowledges. The core can still acknowledge a request that
+  // hresetn cleared, up to about two hclk cycles after the reset. Such an
+  // acknowledge is ignored until it has been low for STALE_CYCLES cycles,
+  // and a request made in that time waits for it before it rises.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      apply_stale_count <= STALE_CYCLES;
+      snap_stale_count <= STALE_CYCLES;
+    end else begin
+      if (apply_stale) begin
+        apply_stale_count <= apply_ack_sync ? STALE_CYCLES : apply_stale_count - 3'd1;
+      end
+      if (snap_stale) begin
+        snap_stale_count <= snap_ack_sync ? STALE_CYCLES : snap_stale_count - 3'd1;
+      end
+    end
+  end
+
+  assign apply_stale = apply_stale_count != 3'd0;
+  assign snap_stale = snap_stale_count != 3'd0;
+
   // apply handshake
-  assign apply_pending = apply_req || apply_ack_sync;
+  assign apply_pending = apply_req || apply_wait || (apply_ack_sync && !apply_stale);
   assign apply_auto = apply_needed_sync && !apply_pending && !core_reset_sync && !reset_seen && !clear_regs;
   assign apply_done = apply_req && apply_ack_sync;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       apply_req <= 1'b0;
-    end else if (apply_ack_sync) begin
+      apply_wait <= 1'b0;
+    end else if (apply_done) begin
       apply_req <= 1'b0;
-    end else if (command_apply || apply_auto) begin
+    end else if (apply_wait && !apply_stale) begin
       apply_req <= 1'b1;
+      apply_wait <= 1'b0;
+    end else if (command_apply || apply_auto) begin
+      apply_req <= !apply_stale;
+      apply_wait <= apply_stale;
     end
   end
 
   // snapshot handshake
-  assign snap_pending = snap_req || snap_ack_sync;
+  assign snap_pending = snap_req || snap_wait || (snap_ack_sync && !snap_stale);
   assign snap_capture = snap_req && snap_ack_sync;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       snap_req <= 1'b0;
-    end else if (snap_ack_sync) begin
+      snap_wait <= 1'b0;
+    end else if (snap_capture) begin
       snap_req <= 1'b0;
-    end else if (command_snap) begin
+    end else if (snap_wait && !snap_stale) begin
       snap_req <= 1'b1;
+      snap_wait <= 1'b0;
+    end else if (command_snap) begin
+      snap_req <= !snap_stale;
+      snap_wait <= snap_stale;
     end
   end
 

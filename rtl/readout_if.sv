@@ -14,6 +14,7 @@ module readout_if (
   input  logic        shadow_enable,
   input  logic        apply_needed,
   input  logic        mbist_active,
+  input  logic        mbist_exit,
   input  logic [7:0]  ring_low,
   input  logic        hold_req,
   output logic        hold_ack,
@@ -246,8 +247,9 @@ module readout_if (
 
   assign hold_ack = hold_state == Held;
 
-  // registered ready
-  assign ready_next = shadow_enable && !apply_needed && !mbist_active && !(|ring_low) && !stall && (hold_next == Open);
+  // registered ready, kept low through the reset that follows an MBIST exit
+  assign ready_next = shadow_enable && !apply_needed && !mbist_active && !mbist_exit && !(|ring_low) && !stall &&
+                      (hold_next == Open);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -28,7 +28,7 @@ module ring_ctrl #(
   input  logic        wl_valid,
   input  logic        wl_ready,
   input  logic        wl_last,
-  input  logic [15:0] wl_time,
+  input  logic [23:0] wl_time,
 
   // tile
   input  logic        st_busy,
@@ -43,14 +43,14 @@ module ring_ctrl #(
   output logic [15:0] latency_max
 );
 
-  logic [15:0] cycle;
+  logic [23:0] cycle;
   logic [5:0]  write_pointer;
   logic [5:0]  read_pointer;
   logic [6:0]  entries;
   logic        filling;
   logic [23:0] defects;
   logic [7:0]  round_number;
-  logic [15:0] write_time;
+  logic [23:0] write_time;
   logic        word3_pending;
   logic [63:0] word3;
   logic        write_bus;
@@ -68,14 +68,16 @@ module ring_ctrl #(
   logic [15:0] busy_cycles;
   logic        load_seen;
   logic        period_end;
+  logic [15:0] stall_cycles;
+  logic [23:0] elapsed;
   logic [15:0] latency;
 
   // cycle count, kept through an MBIST exit like the rest of the status
   always_ff @(posedge clk) begin
     if (!status_rst_n) begin
-      cycle <= 16'd0;
+      cycle <= 24'd0;
     end else begin
-      cycle <= cycle + 16'd1;
+      cycle <= cycle + 24'd1;
     end
   end
 
@@ -84,7 +86,7 @@ module ring_ctrl #(
   assign write_bus = bus_enable;
   assign write_word3 = word3_pending;
   assign write_now = write_bus | write_word3;
-  assign word3 = {write_time, 8'd0, cfg_spatial, round_number, defects};
+  assign word3 = {write_time, cfg_spatial, round_number, defects};
 
   // reads for the tile take the cycles without a write
   assign word_accept = wl_valid & wl_ready;
@@ -133,7 +135,7 @@ module ring_ctrl #(
     end
     if (write_bus && bus_word == 2'd2) begin
       round_number <= bus_round;
-      write_time <= cycle - 16'(BUS_DELAY);
+      write_time <= cycle - 24'(BUS_DELAY);
     end
   end
 
@@ -224,8 +226,20 @@ module ring_ctrl #(
     end
   end
 
-  // weight-path latency at the acceptance of word 3
-  assign latency = cycle - wl_time;
+  // Weight-path latency at the acceptance of word 3, saturating. The ring
+  // holds 64 entries, so an entry can wait 2^24 cycles, where its write time
+  // wraps, only after a stall of 65,535 cycles without a load, which
+  // saturates the latency of the entry loaded next.
+  always_ff @(posedge clk) begin
+    if (!rst_n || entries == 7'd0 || load_done) begin
+      stall_cycles <= 16'd0;
+    end else if (stall_cycles != 16'hffff) begin
+      stall_cycles <= stall_cycles + 16'd1;
+    end
+  end
+
+  assign elapsed = cycle - wl_time;
+  assign latency = (elapsed[23:16] != 8'd0 || stall_cycles == 16'hffff) ? 16'hffff : elapsed[15:0];
 
   always_ff @(posedge clk) begin
     if (!status_rst_n) begin

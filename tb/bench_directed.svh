@@ -227,7 +227,7 @@
         rst_n = 1'b1;
         @(negedge clk);
         check(ro_ready === 1'b1, "test_mode_reset: ro_ready low after a pulse of rst_n between two clock edges");
-        repeat (8)
+        repeat (20)
           @(negedge clk);
         test_mode = 1'b0;
         for (int i = 0; i < 6; i++) begin
