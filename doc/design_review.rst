@@ -119,7 +119,8 @@ The status gives the result of the covering run on the current design.
      - medium
      - On MBIST entry ``ro_ready`` falls, and the collars switch only when
        the weight path, the rings and the tile loads are idle. On exit the
-       tiles, rings and readout state are reset as by a core reset
+       tiles, rings, readout state and previous hard decisions are reset as
+       by a core reset, and ``ro_ready`` stays low until that reset has acted
        (Decoder specification, MBIST).
      - testbench run ``mbist_traffic``
      - passed
@@ -208,10 +209,10 @@ The status gives the result of the covering run on the current design.
        the core, which has not yet seen the request fall, copies them, so
        cleared or mixed weights are loaded.
      - high
-     - The request clears at once, the registers two ``hclk`` cycles later
-       with transfers stalled, and the core cancels a waiting copy when it
-       sees the request fall (Decoder specification, Clocks, resets and
-       modes).
+     - The request clears at once, the registers two ``hclk`` cycles later,
+       where a write in the first cycle after release takes effect in place
+       of the clear, and the core cancels a waiting copy when it sees the
+       request fall (Decoder specification, Clocks, resets and modes).
      - testbench run ``reset_fabric_tap`` (``hresetn`` during a pending
        apply)
      - passed

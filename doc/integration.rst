@@ -575,16 +575,16 @@ A test is run as follows:
 4. Read any fail and the fail bit of each SRAM from the same shift. SRAM
    ``i`` is the SRAM of tile ``i``.
 5. Load MBIST_CTRL and shift in run = 0. The collars switch back, and the
-   tiles, rings and readout state are reset as by a core reset, so each
-   patch drops its beats until its round number changes. The registers and
-   the shadow copy are kept, and no apply is needed.
+   tiles, rings, readout state and previous hard decisions are reset as by a
+   core reset, so each patch drops its beats until its round number changes.
+   The registers and the shadow copy are kept, and no apply is needed.
 
 The test takes 10 accesses at each of 256 addresses for each background,
-5,120 core cycles, and about 30 more for entry, the last reads and the
-synchronizers, so done rises about 6.4 us after run = 1 on an idle
-datapath. A
-fail flag is sticky in each SRAM's collar and stays in MBIST_STATUS until the
-next run, across a TAP reset. Only a core reset stops a running test. The
+5,120 core cycles. Done rises within 5,170 core cycles of the update of
+run = 1 on an idle datapath, and MBIST_STATUS shows it within three ``tck``
+cycles more. A fail flag is sticky in each SRAM's collar. Done and the fail
+flags read 0 after a core reset and are kept from the end of a test until
+the next run or core reset. Only a core reset stops a running test. The
 MBIST simulation of the final netlists (``make mbist-netlist``) read
 status ``0000000001`` with good SRAMs and ``0010000011`` with a stuck cell in
 SRAM 5.

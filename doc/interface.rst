@@ -168,9 +168,10 @@ A reset of one domain alone changes only the ports of that domain.
        reset is acknowledged. ``pr_ready`` and beats offered on ``ro_*``
        are ignored.
    * - ``hresetn`` low
-     - ``hreadyout`` is 1 and ``hresp`` is OKAY, as AHB-Lite requires. The
-       weight and control registers clear on the second ``hclk`` edge after
-       ``hresetn`` is sampled low. A transfer in the first cycle after
+     - From the first rising edge of ``hclk`` at which ``hresetn`` is low,
+       ``hreadyout`` is 1 and ``hresp`` is OKAY. The weight and control
+       registers clear on the second ``hclk`` edge after ``hresetn`` is
+       sampled low. A transfer in the first cycle after
        release is accepted with no wait state: a write to one of these
        registers takes effect in place of the clear, and a read returns its
        reset value. The apply and snapshot requests clear at once, and

@@ -69,8 +69,12 @@ A reset of one domain alone has these effects:
    * - ``rst_n``
      - Readout state, weight pipeline, write bus, rings, tiles, pair collection,
        shadow registers and core status are reset. The core sets its
-       apply-needed flag. Every patch drops its beats until its round number
-       changes. ``ro_ready`` stays low until an apply is acknowledged.
+       apply-needed flag. A pending apply completes, after the release if the
+       fabric had not seen its acknowledge, and is then the apply that the
+       reset needs. A pending snapshot completes, and the SNAP registers then
+       read the status as reset, except that MBIST active can read 1 while
+       run is 1. Every patch drops its beats until its round number changes.
+       ``ro_ready`` stays low until an apply is acknowledged.
        Fabric registers keep their values.
    * - ``hresetn``
      - The apply and snapshot requests clear at once. The weight and control
@@ -79,9 +83,11 @@ A reset of one domain alone has these effects:
        was waiting when it sees the synchronized request fall. The core keeps
        its shadow registers and goes on decoding.
    * - ``trst_n``
-     - The TAP returns to Test-Logic-Reset with IDCODE selected. The run bit
-       clears, so MBIST is left as when run = 0 is written, after a running
-       test has ended. Done and the fail flags are kept until the next run.
+     - The TAP returns to Test-Logic-Reset with IDCODE selected.
+       Test-Logic-Reset, by ``trst_n`` or by ``tms``, clears the run bit, so
+       MBIST is left as when run = 0 is written, after a running test has
+       ended. Done and the fail flags read 0 after a core reset and are kept
+       from the end of a test until the next run or core reset.
 
 Modes are ``func``, ``shift`` and ``mbist``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and ``clk`` and ``hclk`` run at 10 ns from the tester. In
@@ -265,7 +271,8 @@ core is in reset, while ``enable`` in the shadow is 0, while an apply or an
 MBIST entry holds the input, and until the first apply after a core reset is
 acknowledged. It is also low for one cycle when a patch changes round right
 after beat 2, which gives the X tile's ring the cycle it needs to write word
-3.
+3. While an apply waits for the last beat of the only patch still inside a
+round, ``ro_ready`` is high one cycle in three.
 
 Weight-path latency for a tile is counted from the acceptance of the round's
 last beat for that tile (beat 2 for X, beat 5 for Z) to the tile's
@@ -396,8 +403,8 @@ A round of the tile has up to three phases.
    slot's nodes take their time-like weights from words 0 to 2 and their
    defects, the round number and the slot's spatial weight from word 3. The
    growth of every edge owned by the slot is cleared. ``wl_ready`` is high
-   only in the idle state and during the load, and never while ``cfg_flush``
-   is high.
+   only in the idle state and during the load, and is low from the second
+   rising edge of ``clk`` at which ``cfg_flush`` is high.
 2. Grow, described below, over all occupied slots.
 3. Pair. If the window now holds D rounds, or during a flush, the defects of
    the oldest slot are paired and the slot is freed.
@@ -449,6 +456,7 @@ cycle ``c`` in cycle ``c+1`` and decides:
   quiet, no node had O = 1 at the end of cycle ``c``, and cycle ``c`` did not
   grow.
 * The grow phase ends after cycle 191 as overrun if it has not ended before.
+  A phase that settles after cycle 191 has not overrun.
 
 In a growing cycle ``c``, each owned edge that is live and not full at the
 end of cycle ``c-1`` adds ``GROW_STEP`` times the number of its endpoints
@@ -495,7 +503,7 @@ The pair FIFO holds 24 entries and drains onto ``pr_*`` at one pair a cycle.
    * - ``[4]``
      - 0
    * - ``[3]``
-     - B is in another round
+     - B is in another slot
    * - ``[2]``
      - paired during a flush
    * - ``[1]``
@@ -589,7 +597,7 @@ The TAP (IEEE 1149.1, 4-bit instruction register) has:
      - 32 bits, ``0x0DEC0A57``
    * - MBIST_CTRL
      - ``1000``
-     - 1 bit: run
+     - 1 bit: run. Capture-DR loads the run bit.
    * - MBIST_STATUS
      - ``1001``
      - 10 bits: ``[0]`` done, ``[1]`` any fail, ``[9:2]`` fail of SRAM 0 to 7
@@ -602,10 +610,11 @@ Capture-IR loads ``0001``. ``tdo`` is 0 outside Shift-IR and Shift-DR.
 Writing run = 1 enters MBIST. ``ro_ready`` falls, and the collars switch to
 the BIST port only when the weight pipeline, write bus, ring controllers and
 tile loads are idle. The test then runs once, and done rises. A test, once
-started, runs to its end, and only a core reset aborts it. Writing run = 0
-leaves MBIST once the test has ended. The collars switch back, and the tiles, rings and readout state
-are reset as by a core reset. The shadow registers and core status are kept,
-so no apply is needed.
+started, runs to its end, and only a core reset aborts it. MBIST is entered
+again after the reset while run is 1. Writing run = 0 leaves MBIST once the
+test has ended. The collars switch back, and the tiles, rings, readout state
+and previous hard decisions are reset as by a core reset. The shadow
+registers and core status are kept, so no apply is needed.
 
 Scan
 ----
@@ -1213,22 +1222,22 @@ every minimum delay is 0.
      - Output delay
    * - ``ro_valid``, ``ro_data``, ``ro_patch``, ``ro_round``, ``pr_ready``
      - ``clk``
-     - func, mbist
+     - func, mbist, shift
      - 0.50 ns
      -
    * - ``ro_ready``, ``pr_valid``, ``pr_data``
      - ``clk``
-     - func, mbist
+     - func, mbist, shift
      -
      - 0.625 ns
    * - ``hresetn`` and the AHB-Lite inputs
      - ``hclk``
-     - func, mbist
+     - func, mbist, shift
      - 2.2 ns
      -
    * - AHB-Lite outputs
      - ``hclk``
-     - func, mbist
+     - func, mbist, shift
      -
      - 2.2 ns
    * - ``tms``, ``tdi``
@@ -1241,8 +1250,8 @@ every minimum delay is 0.
      - all
      -
      - 16 ns (40% of 40 ns)
-   * - every port clocked by ``clk`` or ``hclk``, scan ports included
-     - ``clk`` or ``hclk``, by chain or interface
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk`` or ``hclk``, by chain
      - shift
      - 4.0 ns (40% of 10 ns)
      - 4.0 ns (40% of 10 ns)
