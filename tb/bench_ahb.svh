@@ -61,6 +61,12 @@
 
   // 1 asserts hresetn at the next falling edge, 2 releases it
   int           hreset_command = 0;
+
+  // hresetn falling in the cycle that begins a set number of cycles after
+  // one transfer's data phase ends, and low over the rising edge that ends it
+  int           hreset_after_id = -1;
+  int           hreset_after_cycles = 0;
+  int           hreset_countdown = 0;
   bit           fabric_checks = 0;
   bit           reset_port_fault = 0;
 
@@ -113,6 +119,12 @@
   always @(negedge hclk) begin
     bit ready;
 
+    if (hreset_countdown > 0) begin
+      hreset_countdown--;
+      if (hreset_countdown == 0)
+        hreset_command = 1;
+    end
+
     if (hreset_command == 1) begin
       hreset_command = 0;
       hresetn = 1'b0;
@@ -154,6 +166,10 @@
             fail($sformatf("AHB: ERROR response to %h dropped in its second cycle", ahb_data_request.address));
           ahb_finish(ahb_data_request, hresp, hrdata, 0);
           ahb_data_active = 0;
+          if (ahb_data_request.id == hreset_after_id) begin
+            hreset_countdown = hreset_after_cycles + 1;
+            hreset_after_id = -1;
+          end
         end else begin
           if (hresp) begin
             if (ahb_error_first)
@@ -262,6 +278,16 @@
   // fabric reset, released on an hclk edge like the AHB system does
   task automatic fabric_reset_assert();
     hreset_command = 1;
+    while (hresetn)
+      @(posedge hclk);
+  endtask
+
+  function automatic void fabric_reset_after(int id, int cycles);
+    hreset_after_id = id;
+    hreset_after_cycles = cycles;
+  endfunction
+
+  task automatic fabric_reset_wait();
     while (hresetn)
       @(posedge hclk);
   endtask

@@ -238,3 +238,365 @@
     join
     finish_case();
   endtask
+
+  // directed beats and their expected pairs
+  localparam logic [7:0] LLR_ZERO = 8'sd100;
+  localparam logic [7:0] LLR_ONE = -8'sd100;
+
+  task automatic offer_beat(int patch, int round, logic [63:0] data);
+    logic [79:0] line;
+    bit          accepted;
+    longint      cycle;
+
+    line = '0;
+    line[63:0] = data;
+    line[71:64] = round;
+    line[73:72] = patch;
+    send_beat(line, accepted, cycle);
+    check(accepted, $sformatf("readout: beat of patch %0d round %0d not taken", patch, round));
+  endtask
+
+  function automatic logic [31:0] pair_word(int tile, int round_a, int ancilla_a, int round_b, int ancilla_b);
+    return {3'(tile), 6'(round_a), 5'(ancilla_a), 6'(round_b), 5'(ancilla_b), 3'b0, round_b != round_a, 3'b0};
+  endfunction
+
+  function automatic void start_directed_scoring();
+    foreach (expected_pairs[tile]) begin
+      expected_pairs[tile].delete();
+      tile_received[tile] = 0;
+    end
+    defect_balance.delete();
+    defects_tracked = 0;
+    pairs_by_defect = 0;
+    pairs_received = 0;
+    scoring = 1;
+  endfunction
+
+  // A beat that waits at the MBIST exit must be taken by the reset readout
+  // state, so its round is the one that drop records. Rounds 40 (its last
+  // beat only) and 41 are then lead-in, and round 42 is the first stored.
+  task automatic run_mbist_exit_beat();
+    localparam int FIRST_ROUND = 40;
+    logic [31:0] rounds_before;
+    logic [31:0] pairs_before;
+    logic [63:0] data;
+    bit          streaming = 1;
+    bit          rose = 0;
+    int          low_after = 0;
+
+    watchdog_ns = $realtime + 100000.0;
+    take_snapshot();
+    reg_read(REG_SNAP_ROUNDS, rounds_before);
+    reg_read(REG_SNAP_PAIRS, pairs_before);
+    mbist_enter("before a beat waits at its exit");
+    mbist_check_pass("before a beat waits at its exit");
+    ready_held_low = 1;
+
+    // defects on ancillas 0 and 3 of tile 0 from round 42 on, which pair with each other
+    start_directed_scoring();
+    expected_pairs[0].push_back(pair_word(0, FIRST_ROUND + 2, 0, FIRST_ROUND + 2, 3));
+
+    @(negedge clk);
+    fork
+      begin
+        offer_beat(0, FIRST_ROUND, {8{LLR_ZERO}});
+        for (int round = FIRST_ROUND + 1; round <= FIRST_ROUND + 5; round++) begin
+          for (int beat = 0; beat < 6; beat++) begin
+            data = {8{LLR_ZERO}};
+            if (round >= FIRST_ROUND + 2 && beat == 0) begin
+              data[7:0] = LLR_ONE;
+              data[31:24] = LLR_ONE;
+            end
+            offer_beat(0, round, data);
+          end
+        end
+        ro_valid = 1'b0;
+        streaming = 0;
+      end
+      begin
+        ready_held_low = 0;
+        mbist_run(0);
+      end
+      while (streaming && !finished) begin
+        @(negedge clk);
+        if (ro_ready === 1'b1)
+          rose = 1;
+        else if (rose && streaming)
+          low_after++;
+      end
+    join
+    check(rose, "MBIST exit: ro_ready never rose with a beat waiting");
+    check(low_after == 0,
+          $sformatf("MBIST exit: ro_ready low for %0d cycles after it first rose, with beats offered in every cycle", low_after));
+
+    wait_case_pairs(4000);
+    scoring = 0;
+    take_snapshot();
+    reg_expect(REG_SNAP_ROUNDS, rounds_before + 8, "rounds 42 to 45 stored after the beat of round 40 at the MBIST exit");
+    reg_expect(REG_SNAP_PAIRS, pairs_before + 1, "pairs after the MBIST exit");
+  endtask
+
+  // Core resets shorter than an hclk period. Each pulse is placed so that the
+  // core's reset, which ends on the second rising edge of clk after rst_n
+  // rises, lies between two rising edges of hclk: a fabric that only samples
+  // the level would miss it.
+  localparam int SHORT_RESET_READS = 48;
+
+  function automatic real next_clk_rise(real after);
+    return clk_period / 2.0 + $ceil((after - clk_period / 2.0) / clk_period) * clk_period;
+  endfunction
+
+  task automatic core_reset_between_hclk_edges(real width);
+    real margin = 0.03;
+    real edge_at;
+    real rise_at;
+
+    do begin
+      @(posedge hclk);
+      edge_at = $realtime;
+      rise_at = next_clk_rise(edge_at + width + 2.0 * margin);
+    end while (rise_at + clk_period + margin > edge_at + hclk_period);
+    #(rise_at - margin - width - edge_at);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic run_short_core_resets();
+    real         widths [3] = '{0.3, 1.25, 2.5};
+    logic [31:0] status;
+    logic [31:0] seen;
+    bit          error;
+    int          ids [$];
+
+    watchdog_ns = $realtime + 100000.0;
+    reset_all();
+    foreach (widths[w]) begin
+      string when = $sformatf("after a core reset of %0.2f ns", widths[w]);
+
+      for (int round = 0; round < 3; round++)
+        for (int patch = 0; patch < 4; patch++)
+          patch_round(patch, round, 0, 5);
+      repeat (20)
+        @(negedge clk);
+      take_snapshot();
+      reg_expect(REG_SNAP_ROUNDS, 32'd8, "three whole rounds of each patch before a short core reset");
+
+      // STATUS read in every hclk cycle across the pulse
+      ids.delete();
+      repeat (SHORT_RESET_READS)
+        ids.push_back(ahb_post(0, REG_STATUS, '0, EXPECT_OKAY));
+      core_reset_between_hclk_edges(widths[w]);
+      seen = '0;
+      foreach (ids[i]) begin
+        ahb_collect(ids[i], error, status);
+        seen |= status;
+      end
+      check(seen[2], $sformatf("STATUS never showed the core in reset in %0d reads across a pulse of %0.2f ns",
+                               SHORT_RESET_READS, widths[w]));
+
+      wait_core_started();
+      reg_expect(REG_SNAP_ROUNDS, 32'h0, {"SNAP_ROUNDS with no snapshot ", when});
+      take_snapshot();
+      reg_expect(REG_SNAP_ROUNDS, 32'h0, {"first snapshot ", when});
+    end
+  endtask
+
+  // hresetn in the cycle that begins up to four cycles after the data phase
+  // of an apply or snapshot command, when the core may already have
+  // acknowledged the request that the reset clears
+  localparam int HRESET_LATEST = 4;
+  localparam int HANDSHAKE_READS = 16;
+
+  // A request crosses two synchronizers each way and the handshake has four
+  // phases, so pending cannot fall before the fourth read after the command.
+  localparam int HANDSHAKE_MINIMUM = 4;
+
+  task automatic command_handshake(logic [31:0] command, string what, output int pending_reads);
+    logic [31:0] status;
+    logic [31:0] mask = command == COMMAND_APPLY ? STATUS_APPLY_PENDING : STATUS_SNAPSHOT_PENDING;
+    bit          error;
+    bit          ended = 0;
+    int          ids [$];
+
+    void'(ahb_post(1, REG_COMMAND, command, EXPECT_OKAY, what));
+    repeat (HANDSHAKE_READS)
+      ids.push_back(ahb_post(0, REG_STATUS, '0, EXPECT_OKAY));
+    pending_reads = 0;
+    foreach (ids[i]) begin
+      ahb_collect(ids[i], error, status);
+      if ((status & mask) == 0)
+        ended = 1;
+      else if (!ended)
+        pending_reads++;
+    end
+    check(pending_reads >= HANDSHAKE_MINIMUM,
+          $sformatf("%s: pending cleared after %0d STATUS reads, too soon for a handshake with the core", what, pending_reads));
+    wait_status(mask, 0, 200, what);
+  endtask
+
+  // the apply after the reset copies what was written after it
+  task automatic check_apply_after_fabric_reset(string when);
+    logic [31:0] value;
+    int          pending_reads;
+    int          waited = 0;
+
+    reg_write(REG_CTRL, 32'h0);
+    command_handshake(COMMAND_APPLY, {"apply ", when}, pending_reads);
+    while (ro_ready !== 1'b0 && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(ro_ready === 1'b0, {"ro_ready high after an apply of enable 0 ", when});
+    read_snapshot(REG_SNAP_STATE, value);
+    check(value[1] == 1'b0, {"SNAP_STATE shows enable after an apply of enable 0 ", when});
+    reg_write(REG_CTRL, 32'h1);
+    apply_registers();
+    waited = 0;
+    while (ro_ready !== 1'b1 && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(ro_ready === 1'b1, {"ro_ready low after an apply of enable 1 ", when});
+  endtask
+
+  task automatic apply_meets_fabric_reset(int cycles, bit read_status);
+    string when = $sformatf("after hresetn %0d cycles after an apply command", cycles);
+    int    id;
+
+    id = ahb_post(1, REG_COMMAND, COMMAND_APPLY, EXPECT_OKAY, "apply before hresetn");
+    fabric_reset_after(id, cycles);
+    fabric_reset_wait();
+    if (read_status)
+      id = ahb_post(0, REG_STATUS, 32'h0, EXPECT_DATA, {"first read of STATUS ", when});
+    else
+      id = ahb_post(1, REG_CAL0, 32'h5A5A_0002, EXPECT_OKAY, {"first write ", when});
+    fabric_reset_release();
+    ahb_wait(id);
+    if (!read_status)
+      reg_expect(REG_CAL0, 32'h5A5A_0002, {"CAL0 written in the first cycle ", when});
+    reg_expect(REG_STATUS, 32'h0, {"STATUS ", when});
+    check_apply_after_fabric_reset(when);
+  endtask
+
+  // Pairs leave in every cycle from the end of the first command, so the
+  // snapshot after the reset must hold a pair count taken after its own
+  // command and not the capture of the cleared request.
+  task automatic snapshot_meets_fabric_reset(int cycles, bit read_status);
+    string       when = $sformatf("after hresetn %0d cycles after a snapshot command", cycles);
+    logic [31:0] value;
+    int          id;
+    int          at_command;
+    int          lower;
+    int          upper;
+    int          pending_reads;
+
+    id = ahb_post(1, REG_COMMAND, COMMAND_SNAPSHOT, EXPECT_OKAY, "snapshot before hresetn");
+    fabric_reset_after(id, cycles);
+    ahb_wait(id);
+    pr_ready_mode = read_status ? 2 : 0;
+    at_command = pairs_received;
+    fabric_reset_wait();
+    if (read_status)
+      id = ahb_post(0, REG_STATUS, 32'h0, EXPECT_DATA, {"first read of STATUS ", when});
+    else
+      id = ahb_post(1, REG_COMMAND, COMMAND_SNAPSHOT, EXPECT_OKAY, {"first snapshot command ", when});
+    fabric_reset_release();
+    lower = pairs_received;
+    ahb_wait(id);
+    pr_ready_mode = 2;
+    if (read_status) begin
+      reg_expect(REG_STATUS, 32'h0, {"STATUS ", when});
+      command_handshake(COMMAND_SNAPSHOT, {"snapshot ", when}, pending_reads);
+      return;
+    end
+    check(lower - at_command >= 4, $sformatf("%s: only %0d pairs left between the two commands", when, lower - at_command));
+    wait_status(STATUS_SNAPSHOT_PENDING, 0, 200, {"snapshot ", when});
+    upper = pairs_received;
+    reg_read(REG_SNAP_PAIRS, value);
+    check(value >= lower && value <= upper,
+          $sformatf("SNAP_PAIRS %0d %s, but %0d pairs were taken before the command and %0d by its end",
+                    value, when, lower, upper));
+  endtask
+
+  task automatic run_fabric_reset_handshakes();
+    bit loaded;
+    int total;
+
+    watchdog_ns = $realtime + 100000.0;
+    for (int cycles = 0; cycles <= HRESET_LATEST; cycles++) begin
+      apply_meets_fabric_reset(cycles, 0);
+      apply_meets_fabric_reset(cycles, 1);
+    end
+
+    hold_pairs_until_flushed("arbitration", loaded, total);
+    if (!loaded)
+      return;
+    for (int cycles = 0; cycles <= HRESET_LATEST; cycles++) begin
+      snapshot_meets_fabric_reset(cycles, 0);
+      snapshot_meets_fabric_reset(cycles, 1);
+    end
+    pr_ready_mode = 0;
+    finish_case();
+  endtask
+
+  // A round that waits in its ring for more than 65,535 cycles reads as the
+  // largest latency, not as the wait modulo 65,536.
+  localparam int LONG_STALL_CYCLES = 70000;
+
+  task automatic wait_defects_paired(int limit_cycles);
+    int waited = 0;
+    bit open = 1;
+
+    while (open && waited < limit_cycles && !finished) begin
+      @(negedge clk);
+      waited++;
+      open = 0;
+      foreach (defect_balance[key])
+        open |= defect_balance[key] != 0;
+    end
+    check_defects_paired();
+  endtask
+
+  task automatic run_latency_saturation();
+    logic [63:0] data;
+    logic [31:0] value;
+
+    watchdog_ns = $realtime + 150000.0;
+    reset_all();
+    patch_round(0, 0, 0, 5);
+    patch_round(0, 1, 0, 5);
+    start_directed_scoring();
+    defects_tracked = 1;
+    pairs_by_defect = 1;
+
+    // ancillas 8w to 8w + 3 of both tiles of patch 0 flip in every round
+    pr_ready_mode = 2;
+    @(negedge clk);
+    for (int round = 2; round < 14; round++) begin
+      for (int beat = 0; beat < 6; beat++) begin
+        data = {8{LLR_ZERO}};
+        for (int lane = 0; lane < 4; lane++) begin
+          if (round % 2 == 0)
+            data[8 * lane +: 8] = LLR_ONE;
+          defect_balance[defect_key(beat / 3, round, 8 * (beat % 3) + lane)] = 1;
+        end
+        offer_beat(0, round, data);
+      end
+    end
+    ro_valid = 1'b0;
+    repeat (LONG_STALL_CYCLES)
+      @(negedge clk);
+    check(pr_valid === 1'b1, "latency saturation: no pair waits after the long stall");
+
+    pr_ready_mode = 0;
+    flush_window();
+    wait_defects_paired(2000);
+    scoring = 0;
+    pairs_by_defect = 0;
+    take_snapshot();
+    reg_expect(REG_SNAP_LATENCY, 32'd65535, "SNAP_LATENCY after a round waited 70,000 cycles");
+    reg_read(REG_SNAP_ROUND_CYCLES0, value);
+    check(value[15:0] == 16'hFFFF, $sformatf("SNAP_ROUND_CYCLES0: tile 0 took %0d cycles at most, expected 65535", value[15:0]));
+    reg_expect(REG_SNAP_PAIRS, pairs_received, "SNAP_PAIRS after the long stall");
+  endtask

@@ -79,6 +79,9 @@
   int          defect_balance [int];
   bit          defects_tracked = 0;
 
+  // pairs judged only by the defects that they pair, where the order is not known
+  bit          pairs_by_defect = 0;
+
   // 0 ready, 1 random with long stalls, 2 held low
   int          pr_ready_mode = 0;
   int          pr_stall_left = 0;
@@ -126,7 +129,10 @@
       fail($sformatf("pair %h with no case running", word));
       return;
     end
-    if (expected_pairs[tile].size() == 0) begin
+    if (pairs_by_defect) begin
+      if (!defects_tracked)
+        fail($sformatf("pair %h with neither a list nor defects to check it against", word));
+    end else if (expected_pairs[tile].size() == 0) begin
       fail($sformatf("tile %0d: extra pair %h after its %0d expected ones", tile, word, tile_received[tile]));
     end else begin
       expected = expected_pairs[tile].pop_front();
@@ -191,6 +197,7 @@
     end
     defect_balance = case_defects;
     defects_tracked = case_defects_known;
+    pairs_by_defect = 0;
     scoring = 1;
   endfunction
 

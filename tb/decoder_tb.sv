@@ -146,16 +146,16 @@ module decoder_tb;
   end
 
   initial if (selected("burst_workload")) begin run_burst_workload(); finish_run(); end
-  initial if (selected("latency")) begin run_latency(); finish_run(); end
+  initial if (selected("latency")) begin run_latency(); run_latency_saturation(); finish_run(); end
   initial if (selected("random")) begin run_random(); finish_run(); end
   initial if (selected("model_cases")) begin run_model_cases(); run_directed_cases(); finish_run(); end
   initial if (selected("backpressure")) begin run_backpressure(); run_arbitration(); finish_run(); end
   initial if (selected("malformed")) begin run_malformed(); finish_run(); end
   initial if (selected("flush_full")) begin run_flush_full(); run_flush_retire(); finish_run(); end
   initial if (selected("registers")) begin run_registers(); run_snapshot_update(); finish_run(); end
-  initial if (selected("jtag_mbist")) begin run_jtag_mbist(); finish_run(); end
+  initial if (selected("jtag_mbist")) begin run_jtag_mbist(); run_mbist_exit_beat(); finish_run(); end
   initial if (selected("mbist_traffic")) begin run_mbist_traffic(); finish_run(); end
-  initial if (selected("reset_core")) begin run_reset_core(); run_test_mode_reset(); finish_run(); end
-  initial if (selected("reset_fabric_tap")) begin run_reset_fabric_tap(); finish_run(); end
+  initial if (selected("reset_core")) begin run_reset_core(); run_test_mode_reset(); run_short_core_resets(); finish_run(); end
+  initial if (selected("reset_fabric_tap")) begin run_reset_fabric_tap(); run_fabric_reset_handshakes(); finish_run(); end
 
 endmodule
