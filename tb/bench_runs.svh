@@ -756,7 +756,7 @@
         #(0.45 * clk_period);
         rst_n = 1'b1;
         check_ready_held(2, "in the first cycles after the core reset release");
-        repeat (4)
+        repeat (20)
           @(negedge clk);
         test_mode = 1'b0;
         while (beat_pointer < case_beat_count / 3 && !finished)
