@@ -1383,7 +1383,8 @@ latency are read from the snapshot registers over AHB-Lite.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d511d61, the last commit that changed rtl/. Its
-line and branch coverage is checked in CI at both levels, and every layout
-of both levels since has been built from it. A later change to rtl/ needs a
-reason from a report, a review or a failing test, and is recorded with it.
+The RTL is frozen. The tile's RTL last changed at commit f762cc5 and the
+top's at commit 797784e, which mends four faults that failing bench checks
+showed at resets and in SNAP_LATENCY. Line and branch coverage is checked
+in CI at both levels. A later change to rtl/ needs a reason from a report,
+a review or a failing test, and is recorded with it.
