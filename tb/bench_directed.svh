@@ -412,14 +412,13 @@
   // phases, so pending cannot fall before the fourth read after the command.
   localparam int HANDSHAKE_MINIMUM = 4;
 
-  task automatic command_handshake(logic [31:0] command, string what, output int pending_reads);
+  // STATUS reads queued right behind a command
+  task automatic handshake_reads(logic [31:0] mask, string what, output int pending_reads);
     logic [31:0] status;
-    logic [31:0] mask = command == COMMAND_APPLY ? STATUS_APPLY_PENDING : STATUS_SNAPSHOT_PENDING;
     bit          error;
     bit          ended = 0;
     int          ids [$];
 
-    void'(ahb_post(1, REG_COMMAND, command, EXPECT_OKAY, what));
     repeat (HANDSHAKE_READS)
       ids.push_back(ahb_post(0, REG_STATUS, '0, EXPECT_OKAY));
     pending_reads = 0;
@@ -435,29 +434,44 @@
     wait_status(mask, 0, 200, what);
   endtask
 
-  // the apply after the reset copies what was written after it
-  task automatic check_apply_after_fabric_reset(string when);
+  task automatic command_handshake(logic [31:0] command, string what, output int pending_reads);
+    void'(ahb_post(1, REG_COMMAND, command, EXPECT_OKAY, what));
+    handshake_reads(command == COMMAND_APPLY ? STATUS_APPLY_PENDING : STATUS_SNAPSHOT_PENDING, what, pending_reads);
+  endtask
+
+  task automatic check_enable_applied(bit enable, string when);
     logic [31:0] value;
-    int          pending_reads;
     int          waited = 0;
 
-    reg_write(REG_CTRL, 32'h0);
-    command_handshake(COMMAND_APPLY, {"apply ", when}, pending_reads);
-    while (ro_ready !== 1'b0 && waited < 40) begin
+    while (ro_ready !== enable && waited < 40) begin
       @(negedge clk);
       waited++;
     end
-    check(ro_ready === 1'b0, {"ro_ready high after an apply of enable 0 ", when});
+    check(ro_ready === enable, $sformatf("ro_ready %b after an apply of enable %0d %s", ro_ready, enable, when));
     read_snapshot(REG_SNAP_STATE, value);
-    check(value[1] == 1'b0, {"SNAP_STATE shows enable after an apply of enable 0 ", when});
+    check(value[1] == enable, $sformatf("SNAP_STATE shows enable %0d after an apply of enable %0d %s", value[1], enable, when));
+  endtask
+
+  task automatic restore_enable(string when);
+    int waited = 0;
+
     reg_write(REG_CTRL, 32'h1);
     apply_registers();
-    waited = 0;
     while (ro_ready !== 1'b1 && waited < 40) begin
       @(negedge clk);
       waited++;
     end
     check(ro_ready === 1'b1, {"ro_ready low after an apply of enable 1 ", when});
+  endtask
+
+  // the apply after the reset copies what was written after it
+  task automatic check_apply_after_fabric_reset(string when);
+    int pending_reads;
+
+    reg_write(REG_CTRL, 32'h0);
+    command_handshake(COMMAND_APPLY, {"apply ", when}, pending_reads);
+    check_enable_applied(0, when);
+    restore_enable(when);
   endtask
 
   task automatic apply_meets_fabric_reset(int cycles, bit read_status);
@@ -477,6 +491,38 @@
       reg_expect(REG_CAL0, 32'h5A5A_0002, {"CAL0 written in the first cycle ", when});
     reg_expect(REG_STATUS, 32'h0, {"STATUS ", when});
     check_apply_after_fabric_reset(when);
+  endtask
+
+  // An apply in the first or second cycle after release falls in the window
+  // in which an acknowledge of the cleared request is ignored, so its request
+  // waits before it rises and must still be copied. With no CTRL write after
+  // the reset, enable 0 goes into the cleared apply, so that wherever the core
+  // copied that apply, only a copy of the reset value brings ro_ready back.
+  task automatic apply_first_after_fabric_reset(int cycles, bit write_ctrl);
+    string when;
+    int    id;
+    int    pending_reads;
+
+    if (write_ctrl) begin
+      when = $sformatf("in the second cycle after hresetn %0d cycles after an apply command", cycles);
+    end else begin
+      when = $sformatf("in the first cycle after hresetn %0d cycles after an apply command", cycles);
+      reg_write(REG_CTRL, 32'h0);
+    end
+
+    id = ahb_post(1, REG_COMMAND, COMMAND_APPLY, EXPECT_OKAY, "apply before hresetn");
+    fabric_reset_after(id, cycles);
+    fabric_reset_wait();
+    if (write_ctrl)
+      void'(ahb_post(1, REG_CTRL, 32'h0, EXPECT_OKAY, {"CTRL write before an apply ", when}));
+    void'(ahb_post(1, REG_COMMAND, COMMAND_APPLY, EXPECT_OKAY, {"apply ", when}));
+    fabric_reset_release();
+    handshake_reads(STATUS_APPLY_PENDING, {"apply ", when}, pending_reads);
+    check_enable_applied(!write_ctrl, when);
+    if (write_ctrl)
+      restore_enable(when);
+    else
+      check_apply_after_fabric_reset({"that follows an apply ", when});
   endtask
 
   // Pairs leave in every cycle from the end of the first command, so the
@@ -527,6 +573,8 @@
     for (int cycles = 0; cycles <= HRESET_LATEST; cycles++) begin
       apply_meets_fabric_reset(cycles, 0);
       apply_meets_fabric_reset(cycles, 1);
+      apply_first_after_fabric_reset(cycles, 0);
+      apply_first_after_fabric_reset(cycles, 1);
     end
 
     hold_pairs_until_flushed("arbitration", loaded, total);
