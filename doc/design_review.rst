@@ -178,7 +178,7 @@ The status gives the result of the covering run on the current design.
      - The core holds an apply-needed flag, set by reset and cleared by a
        copy, whose synchronized level makes the fabric start an apply
        (Decoder specification, Registers and crossings). The reset
-       synchronizer holds every core reset for 17 ``clk`` edges, so the
+       synchronizer holds every core reset for 16 ``clk`` edges, so the
        fabric also clears the SNAP registers (Decoder specification,
        Clocks, resets and modes).
      - testbench run ``reset_core`` (a one-cycle pulse of ``rst_n``, and

@@ -367,8 +367,8 @@ specification, Ports during reset).
    * - Reset
      - Alone it
      - First access after its release
-   * - ``rst_n``, asynchronous assertion, released through a two-stage
-       synchronizer on the 17th ``clk`` edge after it rises, and one more
+   * - ``rst_n``, asynchronous assertion, released through a 16-stage
+       synchronizer on the 16th ``clk`` edge after it rises, and one more
        register to the tiles
      - resets the readout state, weight pipeline, rings, tiles, pair
        collection, shadow registers and core status, and aborts a running

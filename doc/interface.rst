@@ -184,7 +184,7 @@ A reset of one domain alone changes only the ports of that domain.
        ``pr_valid`` are 0 while ``rst_n`` is low, and the core takes the
        reset only at a rising edge of ``clk`` at which ``rst_n`` is low, so
        a pulse that spans no rising edge resets nothing. The synchronizer
-       still sees such a pulse, so ``test_mode`` must stay at 1 for 17
+       still sees such a pulse, so ``test_mode`` must stay at 1 for 16
        more ``clk`` cycles after ``rst_n`` rises.
 
 Inside the tile, ``rst_n`` is synchronous. From the first rising edge of

@@ -43,10 +43,10 @@ Clocks, resets and modes
 The three clocks are asynchronous to each other.
 
 ``rst_n`` resets the core. It is asserted asynchronously and released
-synchronously by a two-stage reset synchronizer on the 17th rising edge of
-``clk`` after ``rst_n`` rises. Every core reset therefore lasts at least four
-``hclk`` periods, which the fabric's synchronizer needs to see a short pulse
-of ``rst_n``. The synchronized reset is
+synchronously by a 16-stage reset synchronizer on the 16th rising edge of
+``clk`` after ``rst_n`` rises. Every core reset therefore lasts more than
+three ``hclk`` periods, which the fabric's synchronizer needs to see a short
+pulse of ``rst_n``. The synchronized reset is
 registered once more and sent to every tile as a synchronous ``rst_n``. All
 functional flops have a synchronous reset or none, because no ASAP7 scan flop
 has an asynchronous reset. ``ro_ready`` and ``pr_valid`` are gated by the
