@@ -27,7 +27,7 @@ define decoder_section
 	@awk '/^# / && (NR == 1 || previous == "") {keep = ($$0 ~ /$(2)/)} keep {print} {previous = $$0}' flow/decoder/config.mk > $(DECODER_HASH)/$(1).settings
 endef
 
-DECODER_SYNTH_INPUTS = $(call decoder_settings,synth) flow/decoder/flow.sdc constraints/decoder/func.sdc \
+DECODER_SYNTH_INPUTS = $(call decoder_settings,synth) flow/decoder/flow.sdc constraints/decoder/func.sdc flow/decoder/synth_canonicalize.tcl \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/decoder.json"))["files"]))' 2>/dev/null) \
   $(wildcard designs/decoder.json $(SYNTH_NETLIST_FILES) build/decoder_tile/abstract/decoder_tile_*.lib \
   build/decoder_tile/abstract/decoder_tile.lef)
