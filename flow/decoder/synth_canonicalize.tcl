@@ -1,3 +1,4 @@
-# state registers keep the RTL's encoding: a recoded state has no partner
-# register in the RTL, so the netlist could not be compared with it
-setattr -set fsm_encoding {"none"} w:*
+# the readout interface's hold state keeps the RTL's encoding: recoded, it
+# has no partner register in the RTL, so the netlist could not be compared
+# with it
+setattr -set fsm_encoding {"none"} readout_if*/hold_state
