@@ -1384,7 +1384,8 @@ RTL freeze
 ----------
 
 The RTL is frozen. The tile's RTL last changed at commit f762cc5 and the
-top's at commit 797784e, which mends four faults that failing bench checks
-showed at resets and in SNAP_LATENCY. Line and branch coverage is checked
+top's at commit 01558b4. Commit 797784e mended four faults that failing
+bench checks showed at resets and in SNAP_LATENCY, and 01558b4 made the
+reset synchronizer one chain, as sign-off's crossings check requires. Line and branch coverage is checked
 in CI at both levels. A later change to rtl/ needs a reason from a report,
 a review or a failing test, and is recorded with it.

@@ -125,6 +125,14 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 5,790.3
+   * - tile rebuilt on a new machine from an empty folder at 492fef4, same inputs (``reset_mend_builds``)
+     - sign-off: PASS; ``--release`` PASS; setup, hold and IR as in the release 1.0 build, 4.749 mW
+     - +30.9
+     - 0
+     - - / +17.5
+     - 0
+     - 0
+     - 5,790.3
 
 .. list-table:: Top ``decoder``
    :header-rows: 1
@@ -442,3 +450,11 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers; drc passes
      - 7,049.7
+   * - first layout of the mended RTL (797784e), from synthesis at 34acef2 (``reset_mend_builds``)
+     - whole sign-off run: SIGNOFF FAIL on rtl (a recoded state register), crossings (reset synchronizer's first stage read by the hold count) and levels (a source edited during the run); placement:legal and macros:overlap open as tool items, every other item of both checks passes
+     - +5.002
+     - 0
+     - - / +3.141
+     - 0
+     - 0 router markers; drc passes
+     - 7,332.2

@@ -18,60 +18,54 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0: the design and flow files of commit d1f43e0, built from a
-clean checkout with an empty build folder (runs/release_1_0.rst); the
-commits after it change only records, the pending rows' text and the views'
-manifest script. The tile is signed off. The top is
-**not signed off**: every check that the sign-off command can judge passes,
-and two items stay open because the command cannot judge an L-shaped
-hardened block.
+The top is **not signed off**, and its present sources have not yet been
+laid out. Four faults of the top's RTL were mended at commit 797784e (a
+beat lost at an MBIST exit, stale acknowledges after `hresetn`, core resets
+too short for the fabric to see, and SNAP_LATENCY wrapping at 65,536
+cycles), each with a bench check that fails before the mend. The first
+layout of that RTL failed sign-off on two faults of its own, mended since:
+the reset synchronizer is one chain of 16 stages (commit 01558b4), and the
+top's synthesis keeps the RTL's encoding of the readout interface's hold
+state (commit 09d49af). The top is being laid out again from these sources
+(runs/reset_mend_builds.rst).
 
-The tile `decoder_tile`, built at 14 threads, ends its `signoff run
-signoff/decoder_tile.toml --record` in SIGNOFF PASS (27 checks passed, the
-rest not applicable), and its `--release` run in SIGNOFF PASS (28 passed):
-setup +30.907 ps at SS, hold +17.546 ps at FF, 4.7434 mW with the heaviest
-burst workload, IR drop 0.27% on VDD and 0.24% on VSS.
+The tile `decoder_tile`, whose sources have not changed, was rebuilt from
+an empty build folder at 14 threads. Its `signoff run
+signoff/decoder_tile.toml --record` ends in SIGNOFF PASS (27 checks passed,
+the rest not applicable), and its `--release` run in SIGNOFF PASS (28
+passed): setup +30.907 ps at SS, hold +17.546 ps at FF, 4.749 mW with the
+heaviest burst workload, IR drop 0.27% on VDD and 0.24% on VSS.
 
-The top `decoder` ends its `signoff run signoff/decoder.toml --record` in
-SIGNOFF OPEN (not signed off):
+The first layout of the mended RTL (797784e, built at 34acef2) ended its
+top sign-off run in SIGNOFF FAIL:
 
-- 27 checks pass, among them setup (+0.447 ps at SS) and hold (+3.358 ps
-  at FF) in every mode at every corner, clocks (worst clock pin 42.995 ps
-  at TT against 60), electrical, drc, lvs, routing, ir (1.43% on VDD,
-  1.50% on VSS) and power (87.967 mW with the heaviest burst workload);
-- placement and macros are open as tool items: the command takes each tile
-  as its bounding box, so the cells and SRAMs in the tiles' notches fail
-  its padding and overlap tests (8 tiles, 19,401 overlaps). The project's
-  floorplan check stands in and passes (50,650 checks).
+- 24 checks pass, among them setup (+5.002 ps at SS) and hold (+3.141 ps
+  at FF) in every mode, clocks (worst clock slew 45.654 ps at TT against
+  60), drc, lvs, routing, ir (1.43% on VDD, 1.50% on VSS) and power
+  (88.443 mW);
+- rtl fails on a state register that synthesis recoded, crossings on the
+  reset synchronizer, whose first stage fed the hold count, and levels on
+  a source file edited while the run went on;
+- placement and macros are open on the `tool:` rows alone, now keyed to
+  the items they name (`decoder:placement:legal`,
+  `decoder:macros:overlap`). Every other item of both checks passes. The
+  command takes each tile as its bounding box, so the cells and SRAMs in
+  the tiles' notches fail its padding and overlap tests (8 tiles, 19,420
+  overlaps). The project's floorplan check stands in and passes.
 
-Its `--release` run ends in SIGNOFF FAIL on placement and macros alone (28
-passed), the same two tool items.
+The project's checks other than the floorplan check were not run on that
+layout. The last layout on which they all passed is the release 1.0 build
+(commit d1f43e0, runs/release_1_0.rst), whose RTL has the four faults.
 
-The first sign-off run of the top in the release build failed only on the
-pending row of the earlier build's clock slew miss, which this build no
-longer has; the row was removed (commit aaedeb4) and the top's sign-off
-run was repeated on the same layout.
-
-`make checks` on this build passes every check: the four-state reset check,
-SLVT share (top 22.83%, tile 0.01%), the scan shift through all 40
-chains, flat timing in every mode (worst hold +3.0 ps at FF, worst setup
-+0.4 ps at SS), the IR maps of the eight tile placements (runs/decoder/ir:
-at most 1.16% on VDD and 1.27% on VSS with the tile's own drop added), the
-MBIST simulation of the final netlists (good SRAMs pass, a stuck cell in
-SRAM 5 is found), the floorplan check and the tile clock pin check
-(14.1 ps at TT against 60).
-
-The hand-off views come from `make views` on this build; doc/integration.rst
-lists them and carries this build's figures.
-
-The RTL is frozen at commit d511d61 (doc/spec.rst, RTL freeze). Coverage of
-lines and branches runs in CI at both levels.
+The RTL is frozen (doc/spec.rst, RTL freeze): the tile's last changed at
+commit f762cc5 and the top's at 01558b4. Coverage of lines and branches
+runs in CI at both levels.
 
 `WINDOW_DEPTH` is 3, the depth whose tile comes nearest the planned 26,000
 cells. The node came out at 555 cells against 230 in the plan, so the tile
-is 46,037 cells and its L is 170 um wide, and the top's own logic is about
-45,460 cells against 16,000. Both stay under sign-off's ceilings (the top's
-at 48,000).
+is 46,037 cells and its L is 170 um wide, and the top's own logic is 44,052
+cells against 16,000 (47,803 with buffers and ties, first layout of the
+mended RTL). Both stay under sign-off's ceilings (the top's at 48,000).
 
 Known weaknesses, beside the open items in signoff/pending:
 
@@ -87,6 +81,14 @@ Known weaknesses, beside the open items in signoff/pending:
   margin after routing is 31 ps.
 - The snapshot check cannot tell from the ports whether a counter update in
   the capture cycle is copied before or after it.
+- After `hresetn`, a request made while the core's acknowledge of the
+  cleared request is still high waits for it to fall. The bench runs that
+  wait but cannot tell it from an immediate request, because at its clocks
+  the acknowledge has always fallen by the first `hclk` edge after the
+  reset (runs/reset_mend_builds.rst).
+- SNAP_LATENCY stays saturated past a wait of 2^24 cycles only through the
+  ring's stall count. The bench's 70,000-cycle wait saturates it through
+  both the write time and the stall count, so no run tells them apart.
 - The tiles' registers come out of the route from 42.6 ps before the
   top's mean (`u_tile4`) to 66.1 ps after it (`u_tile3`) at SS; tiles 0
   to 3 are the late ones, 56 to 66 ps, where the first release build had
@@ -122,8 +124,9 @@ Known weaknesses, beside the open items in signoff/pending:
   well under their routed slew, so the top relies on the timing ECO's split
   with extracted wires (25 nets in the release build).
 
-Every figure in this section and the next comes from the release 1.0
-build (commit d1f43e0, runs/release_1_0.rst) unless it names another run.
+The weaknesses above and the layout figures in the next section come from
+the release 1.0 build (commit d1f43e0, runs/release_1_0.rst), whose RTL
+has the four faults mended since, unless they name another run.
 
 ## Targets and results
 
@@ -142,10 +145,10 @@ build (commit d1f43e0, runs/release_1_0.rst) unless it names another run.
 | static IR drop | 0.6% tile share, 1.8% top share, at the heaviest workload's power | tile 0.27% VDD, 0.24% VSS (4.74 mW); top 1.43% VDD, 1.50% VSS (87.97 mW); at the tiles' pins with their own drop at most 1.16% VDD, 1.27% VSS | release 1.0 build, runs/release_1_0.rst; runs/decoder/ir (`make ir-maps`) |
 | tile clock pin slew | 60 ps at TT | at most 14.1 ps | `make clock-pins` on the release 1.0 build, runs/release_1_0.rst |
 | tile cells | about 26,000 | 46,037 | first synthesis |
-| top's own cells | about 16,000 | 45,460 | top synthesis (`synth_cells`, runs/signoff.csv) |
+| top's own cells | about 16,000 | 47,803 (44,052 without buffers and ties) | top synthesis of 797784e's RTL (`synth_cells`, runs/signoff.csv) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 30 and 20 | runs/decoder/mutants.rst (cd4f98e) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.45%/99.25% | `signoff --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (and `--release` PASS); top SIGNOFF OPEN: 27 checks pass, placement and macros open as tool items (the project's floorplan check passes); `--release` FAIL on the same two items | release 1.0 build, runs/release_1_0.rst |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (and `--release` PASS); top SIGNOFF FAIL on rtl, crossings and levels, with placement:legal and macros:overlap open as tool items (the project's floorplan check passes); the present sources not yet laid out | tile rebuilt at 492fef4 and first layout of the mended RTL, runs/reset_mend_builds.rst |
 | clock slew | 60 ps at TT | tile 30.3 ps; top 42.995 ps | release 1.0 build, runs/release_1_0.rst |
 
 ## Building and testing
