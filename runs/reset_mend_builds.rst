@@ -174,3 +174,21 @@ With the RTL of 797784e and these checks, sign-off's function checks passed
 (``--only lock,design,bench,coverage,mutants``, 34acef2): mutants 30 of 30
 and 20 of 20, coverage 99.20% and 99.28%. CI passed on 34acef2 (rc 0, 10
 steps, 1,384 s on a loaded machine).
+
+Second layout
+-------------
+
+``make top-final`` at 09d49af in a checkout and build folder of its own,
+with the tile's build copied from the first layout (the flow's content
+hashes left every tile stage in place), 14 threads, from 07:22 UTC. Beside
+it at the same commit:
+
+- the tile's sign-off run (``--record``, 2 threads): SIGNOFF PASS, every
+  figure as in the first layout;
+- the top's function checks (``--only lock,design,bench,coverage,mutants``,
+  2 threads): PASS, mutants 30 of 30 and 20 of 20, coverage 99.46% of
+  lines and 99.45% of branches.
+
+The clock tree stage ends at +3.025 ps of setup after repair (the output
+``ro_ready`` started at -44.0 ps), with 1,007 hold buffers, and every tile
+within 9.4 to 12.7 ps of the top's mean.
