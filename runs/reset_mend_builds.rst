@@ -192,3 +192,12 @@ it at the same commit:
 The clock tree stage ends at +3.025 ps of setup after repair (the output
 ``ro_ready`` started at -44.0 ps), with 1,007 hold buffers, and every tile
 within 9.4 to 12.7 ps of the top's mean.
+
+Global routing repairs setup to +24.011 ps (503 hold buffers). Detailed
+routing ended at 08:48 with no violation. On the extracted route the
+timing ECO read +9.08 ps of setup and -16.24 ps of hold. It split no clock
+net and added 79 slew buffers and 191 hold buffers, which gave +10.03 ps of
+hold before its own detailed route. That route was still running when
+this record was written. The threshold-voltage stage, the final stage,
+the top's sign-off run and the project's checks are still to come on this
+layout.
