@@ -19,8 +19,11 @@
 # three port registers on one leaf arrived 62.7 ps before the mean at SS
 # against 62.5. The stage first swaps the clock driver of each port register
 # outside a target (the limit less a margin) one flavour slower where the
-# register is early and one faster where it is late; the hold swaps are then
-# chosen on that result, so that they see the later capture clock.
+# register is early and one faster where it is late, and a second round
+# swaps the driver above a swapped driver whose register is still outside;
+# the hold swaps are then chosen on that result, so that they see the
+# new clock arrivals. The first register of each scan chain counts as a port
+# register, as in sign-off's func mode.
 #
 # Liberty's slew and capacitance limits: the same port session swaps the
 # driver of each pin over a limit one flavour faster, which drives the same
@@ -153,11 +156,67 @@ proc vt_port_registers {} {
       dict set cells [get_full_name $cell] 1
     }
   }
+  # the first register of each scan chain: sign-off times the path from
+  # scan_in to its scan input in func as well, where scan_en is held at 0,
+  # and counts it as a port register (on the layout of commit 2716271,
+  # g_memory[5].u_ring/stall_cycles[8], the first register of chain 32, was
+  # 78 ps after the mean at SS and failed the check). The chain is followed
+  # from the port through buffers and inverters to a register's scan input.
+  set heads 0
+  foreach name [vt_chain_heads] {
+    if {![dict exists $cells $name]} {
+      incr heads
+    }
+    dict set cells $name 1
+  }
   if {[dict size $cells] == 0} {
     error "eco_vt_hold: no port register found"
   }
-  puts "eco_vt_hold: [dict size $cells] port registers"
+  puts "eco_vt_hold: [dict size $cells] port registers, $heads of them first registers of scan chains alone"
   return $cells
+}
+
+# names of the registers whose scan input a scan_in port drives through
+# buffers and inverters alone
+proc vt_chain_heads {} {
+  set block [ord::get_db_block]
+  set heads {}
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    incr ports
+    set nets [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          # the timer's name, which the port registers' dict uses (the
+          # database escapes the brackets)
+          set cell [get_cells -quiet [$inst getName]]
+          if {[llength $cell] != 1} {
+            error "eco_vt_hold: the timer finds no cell [$inst getName]"
+          }
+          lappend heads [get_full_name $cell]
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          set output [$inst findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {$ports == 0} {
+    error "eco_vt_hold: no scan_in port found"
+  }
+  return [lsort -unique $heads]
 }
 
 # Each port register's clock arrival against its clock's mean at every
@@ -352,6 +411,58 @@ if {$mode eq "port"} {
     dict set chosen $name [$other getName]
     puts "eco_vt_hold: port, $pin_name at [format %+.2f $deviation] ps ($clock at $corner): $name [$master getName] to [$other getName]"
   }
+  # a second round on the swapped drivers: a register still outside the
+  # target whose own driver has been swapped its way gets the driver of that
+  # driver swapped one flavour the same way. One faster step of the leaf
+  # buffer over g_memory[5].u_ring/stall_cycles[8] took 15.2 ps off its
+  # arrival at SS, and of the buffer above it 8.1 ps more, against the
+  # 15.6 ps by which the register was over the limit.
+  set port_original [dict create]
+  dict for {name master_name} $chosen {
+    dict set port_original $name [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    replace_cell $name $master_name
+  }
+  set parents [dict create]
+  foreach entry [vt_port_skew] {
+    lassign $entry clock corner deviation pin limit
+    set target [expr {$limit - $::env(VT_PORT_SKEW_MARGIN)}]
+    if {abs($deviation) <= $target} continue
+    set leaf ""
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || ![dict exists $chosen [$leaf getName]]} continue
+    set step [expr {$deviation < 0 ? 1 : -1}]
+    if {![dict exists $directions [$leaf getName] $step]} continue
+    set input [$leaf findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set parents [[$iterm getInst] getName] $step [list [get_full_name $pin] $clock $corner $deviation]
+      }
+    }
+  }
+  dict for {name steps} $parents {
+    if {[dict size $steps] != 1 || [dict exists $chosen $name]} {
+      puts "eco_vt_hold: port, second round: $name left"
+      continue
+    }
+    set step [lindex [dict keys $steps] 0]
+    lassign [dict get $steps $step] pin_name clock corner deviation
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set other [vt_flavour $master $step]
+    if {$other eq ""} {
+      puts "eco_vt_hold: port, second round, $pin_name at [format %+.2f $deviation] ps ($clock at $corner): $name ([$master getName]) has no other flavour"
+      continue
+    }
+    dict set chosen $name [$other getName]
+    dict set port_original $name [$master getName]
+    replace_cell $name [$other getName]
+    puts "eco_vt_hold: port, second round, $pin_name at [format %+.2f $deviation] ps ($clock at $corner): $name [$master getName] to [$other getName]"
+  }
+  vt_port_report second_round
   # the drivers of pins over a slew or capacitance limit, one flavour
   # faster; a port register's clock driver that the skew wants slower is
   # left as it is, and printed
@@ -363,6 +474,9 @@ if {$mode eq "port"} {
     }
     set name [$driver getName]
     set master [$driver getMaster]
+    if {[dict exists $port_original $name]} {
+      set master [[ord::get_db] findMaster [dict get $port_original $name]]
+    }
     if {[dict exists $chosen $name]} {
       set other [[ord::get_db] findMaster [dict get $chosen $name]]
       if {$other eq [vt_flavour $master -1]} continue
