@@ -18,10 +18,12 @@ Runs
 ----
 
 Every figure in this document comes from the run below and stands in a
-table, so that a new build changes only the tables. The run is the release
-1.0 build (runs/release_1_0.rst): ``make signoff`` from a clean checkout with
-an empty build folder, both levels to GDS, both sign-off runs and every
-project check, and then ``make views`` from its final databases.
+table, so that a new build changes only the tables. The run is the third
+layout of the mended RTL (runs/reset_mend_builds.rst): both levels from an
+empty build folder to GDS at commit 2716271, then the top's
+threshold-voltage and final stages again with the flow files of e3729a7
+on the same routed database, both sign-off runs, every project check, and
+``make views`` from the final databases.
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +32,13 @@ project check, and then ``make views`` from its final databases.
      - Level
      - Sign-off result
      - Results
-   * - release 1.0 build, commit d1f43e0
+   * - third layout of the mended RTL, commit 2716271
      - ``decoder_tile``
-     - SIGNOFF PASS; ``--release`` PASS
+     - SIGNOFF PASS
      - ``build/decoder_tile``, ``build/signoff/decoder_tile``
-   * - release 1.0 build, commit d1f43e0
+   * - third layout of the mended RTL, commit 2716271, threshold-voltage and final stages at e3729a7
      - ``decoder``
-     - SIGNOFF OPEN on the two tool items alone (sign-off run again at c12149c, on the same layout, without a stale pending row); ``--release`` FAIL on the same two items
+     - SIGNOFF OPEN on the two tool items alone
      - ``build/decoder``, ``build/signoff/decoder``, ``build/views``
 
 Hand-off views
@@ -51,8 +53,8 @@ when a view is missing or empty. Every view is written afresh at each call,
 and ``MANIFEST`` records the commit, the files that the checkout shows as
 changed (the sign-off runs and the IR maps write their records into
 ``runs/``), the verdict of both sign-off runs and the size and SHA-256 of
-every view. The release 1.0 views were written at commit c12149c, whose
-flow files are those of d1f43e0.
+every view. The views' MANIFEST names the commit at which they were
+written.
 
 .. list-table:: Views of the tile (``decoder_tile/``)
    :header-rows: 1
@@ -269,18 +271,18 @@ to the bumps are outside it.
      - bumps to the tiles' M6 pins and the spine's cells
      - 1.8% (11.3 mV)
      - 1.43% on ``VDD``, 1.50% on ``VSS``, both worst at an SRAM
-       (estimate); 87.97 mW at SS
-     - release 1.0 build, sign-off run
+       (estimate); 88.47 mW at SS
+     - third layout, sign-off run
    * - tile
      - M6 pins to the tile's cells
      - 0.6% (3.8 mV)
-     - 0.27% on ``VDD``, 0.24% on ``VSS``; 4.743 mW at SS
-     - release 1.0 build, sign-off run
+     - 0.27% on ``VDD``, 0.24% on ``VSS``; 4.749 mW at SS
+     - third layout, sign-off run
    * - both, at each of the eight tile placements
      - bumps to the tile's cells
      - 2.4%
-     - at most 1.16% on ``VDD`` and 1.27% on ``VSS``
-     - release 1.0 build, ``make ir-maps``
+     - at most 1.17% on ``VDD`` and 1.28% on ``VSS``
+     - third layout, ``make ir-maps``
 
 The block's power counts each SRAM at 3 mW, which is an estimate.
 
@@ -311,18 +313,18 @@ relation in their clock tree paths.
    * - core
      - ``clk`` (west)
      - 1.25 ns; 10 ns in shift
-     - 0.563, 0.439, 0.370 ns
-     - 50.6 ps (limit 62.5)
+     - 0.549, 0.427, 0.359 ns
+     - 53.5 ps (limit 62.5); 60.6 ps at FF
    * - fabric
      - ``hclk`` (south)
      - 5 ns; 10 ns in shift
-     - 0.349, 0.267, 0.221 ns
-     - 60.4 ps (limit 250)
+     - 0.328, 0.248, 0.203 ns
+     - 24.1 ps (limit 250)
    * - test
      - ``tck`` (south)
      - 40 ns
-     - 0.131, 0.102, 0.087 ns
-     - 20.2 ps (limit 2,000)
+     - 0.130, 0.101, 0.086 ns
+     - 20.8 ps (limit 2,000)
    * - tile core clock
      - ``clk`` of ``decoder_tile``
      - as ``clk``
@@ -337,21 +339,21 @@ relation in their clock tree paths.
      - Tile
    * - worst clock pin slew at TT, as sign-off counts it (the level's own
        registers)
-     - 43.0 ps (limit 60)
+     - 46.2 ps (limit 60)
      - 30.3 ps (limit 60)
    * - worst slew at a tile's clock pin at TT (``make clock-pins``)
-     - 14.1 ps (limit 60)
+     - 13.4 ps (limit 60)
      -
    * - clock skew at the level's own registers
-     - 117.3 ps
+     - 117.4 ps
      - 22.0 ps
    * - tiles' registers against the top's mean arrival at TT
        (``make clock-pins``)
-     - -29.6 ps (``u_tile4``) to +66.7 ps (``u_tile2``)
+     - -18.5 ps (``u_tile6``) to +22.9 ps (``u_tile3``)
      -
    * - SRAM clock pins against the mean of their write and read registers
        at TT (``make clock-pins``)
-     - -12.8 to -27.7 ps (each SRAM clocked early)
+     - -16.0 to -37.2 ps (each SRAM clocked early)
      -
 
 Resets and start-up
@@ -527,14 +529,14 @@ The shift simulation of the final netlists (``make scan-shift``) held
    * - 32 to 36, the top's core flops, stitched after the clock tree in the
        order of its leaves
      - ``clk``
-     - 1,324, 1,335, 1,324, 1,325 and 1,314
-     - 33 and 35 inverted
+     - 1,380, 1,370, 1,384, 1,364 and 1,376
+     - none inverted
    * - 37 to 39, the top's fabric flops, stitched in the same way
      - ``hclk``
-     - 649, 639 and 646
+     - 645, 651 and 646
      - 37 and 38 inverted
 
-The longest chain, 1,335 flops, loads in 13.35 us at the shift period.
+The longest chain, 1,384 flops, loads in 13.84 us at the shift period.
 The lengths and inversions of the top's chains are set by the routed
 clock tree, so they change with each build; the shift simulation writes
 them for each build (``build/scan_shift/decoder/chains.svh``).
@@ -601,20 +603,20 @@ Limits and open items
    * - sign-off placement and macros
      - open as tool items: the command takes each tile as its bounding box,
        so the cells and SRAMs in the notches fail its padding and overlap
-       tests (8 tiles in padding, 19,401 overlaps)
+       tests (8 tiles in padding, 19,404 overlaps)
      - ``make floorplan-check``: nothing over a tile's L, each SRAM with its
-       2 um halo inside its notch (50,650 checks); passes, and fails on a
+       2 um halo inside its notch (53,166 checks); passes, and fails on a
        copy with a cell moved onto an L
    * - timing across the levels
      - the hierarchical timing rests on the tile's Liberty, which holds the
-       late delay of each arc; flat hold +3.0 ps at FF in func, shift and
-       mbist, against +3.358 ps hierarchical
+       late delay of each arc; flat hold +6.8 ps at FF in func and
+       mbist, against +6.820 ps hierarchical
      - ``make flat-timing`` on both final netlists; passes
    * - slew at the tiles' clock pins
      - the sign-off's clock slew check does not count a hardened block's
        clock pin, and the tile's Liberty indexes its arcs by output load
        only; each tile pin has a driver of its own at the pin
-     - ``make clock-pins`` on the routed top: 14.1 ps at TT against the
+     - ``make clock-pins`` on the routed top: 13.4 ps at TT against the
        kit's 60 ps; passes
    * - SRAM timing and power
      - typical-only view, derated by 10%; 3 mW an SRAM

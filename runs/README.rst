@@ -458,3 +458,19 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers; drc passes
      - 7,332.2
+   * - third layout of the mended RTL: clean build of 2716271 (flow inputs of 09d49af) on a new machine (``reset_mend_builds``)
+     - whole sign-off run: SIGNOFF FAIL on clocks alone (port skew: the first register of scan chain 32, 78.1 ps after the mean at SS against 62.5); placement:legal and macros:overlap open as tool items, every other item of both checks passes; every project check passes
+     - +11.882
+     - 0
+     - +26.0 / +6.820
+     - 0
+     - 0 router markers; drc passes
+     - 7,377.9
+   * - third layout, threshold-voltage and final stages again at e3729a7 (scan chains' first registers counted as port registers; three clock buffers to SLVT) (``reset_mend_builds``)
+     - whole sign-off run: SIGNOFF OPEN, only placement:legal and macros:overlap (tool items) open; port skew at most 60.6 ps at FF against 62.5
+     - +11.882
+     - 0
+     - +26.0 / +6.820
+     - 0
+     - 0 router markers; drc passes
+     - 7,377.9
