@@ -34,11 +34,11 @@ on the same routed database, both sign-off runs, every project check, and
      - Results
    * - third layout of the mended RTL, commit 2716271
      - ``decoder_tile``
-     - SIGNOFF PASS
+     - SIGNOFF PASS; ``--release`` PASS
      - ``build/decoder_tile``, ``build/signoff/decoder_tile``
    * - third layout of the mended RTL, commit 2716271, threshold-voltage and final stages at e3729a7
      - ``decoder``
-     - SIGNOFF OPEN on the two tool items alone
+     - SIGNOFF OPEN on the two tool items alone; ``--release`` FAIL on the same two items
      - ``build/decoder``, ``build/signoff/decoder``, ``build/views``
 
 Hand-off views

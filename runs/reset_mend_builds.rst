@@ -330,8 +330,11 @@ else.
 
 Setup +11.882 ps at SS and hold +6.820 ps at FF in every mode, as before
 the swaps; clock slew 46.171 ps at TT; clock skew 117.4 ps; IR drop 1.43%
-on VDD and 1.50% on VSS; 88.471 mW; drc, lvs and routing pass. The
-``--release`` runs were not made on this build.
+on VDD and 1.50% on VSS; 88.471 mW; drc, lvs and routing pass.
+
+The ``--release`` runs on the same results, 16:31 to 17:15: the tile's
+ends in SIGNOFF PASS (28 passed); the top's in SIGNOFF FAIL on placement
+and macros alone (28 passed; the open items fail under the release bars).
 
 ``make checks`` on this run (4 jobs), 15:50 to 16:12: every check passes.
 

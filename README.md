@@ -53,9 +53,9 @@ clock buffers went from LVT to SLVT.
   60.6 ps (limit 62.5), clock slew 46.171 ps at TT, IR drop 1.43% on VDD and
   1.50% on VSS, 88.471 mW, 51,625 placed cells.
 - Every project check passes on these runs (`make checks`): four-state reset check at both levels; SLVT share (top 23.26%, tile 0.01%); scan shift through all 40 chains; flat timing (setup +11.9 ps at SS, hold +6.8 ps at FF in func and mbist, +8.8 ps in shift); IR maps (at most 1.17% on VDD and 1.28% on VSS at a tile's cells); MBIST netlist simulation (`0000000001` with good SRAMs, `0010000011` with the stuck cell in SRAM 5); floorplan check (53,166 checks, and it fails on its bad copy); tile clock pins (13.4 ps at TT).
-- The `--release` runs were not made on this build. On the release 1.0
-  build the top's failed on placement and macros alone, the open items
-  above.
+- `--release`: the tile's run ends in SIGNOFF PASS (28 passed), the top's
+  in SIGNOFF FAIL on placement and macros alone (28 passed), where the
+  release bars fail the open items above.
 
 The RTL is frozen (doc/spec.rst, RTL freeze): the tile's last changed at
 commit f762cc5 and the top's at 01558b4. Coverage of lines and branches
@@ -145,7 +145,7 @@ they name another run.
 | top's own cells | about 16,000 | 48,516 (44,616 without buffers and ties) | top synthesis of the third layout (`synth_cells`, runs/signoff.csv) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 30 and 20 | runs/decoder/mutants.rst (cd4f98e) |
 | coverage | 90% of lines and branches | tile 100%/100%; top 99.46%/99.45% | top sign-off run of the third layout |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top SIGNOFF OPEN, with placement:legal and macros:overlap open as tool items and every other check passing (the project's floorplan check passes) | third layout, runs/reset_mend_builds.rst |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (and `--release` PASS); top SIGNOFF OPEN (`--release` FAIL on the same two items), with placement:legal and macros:overlap open as tool items and every other check passing (the project's floorplan check passes) | third layout, runs/reset_mend_builds.rst |
 | clock slew | 60 ps at TT | tile 30.3 ps; top 46.171 ps | third layout, runs/reset_mend_builds.rst |
 
 ## Building and testing
