@@ -189,7 +189,8 @@ the lower row mirrored, with the spine of the top's own logic between them
      - west 78 on M4, east 34 on M4, south 175 on M5, north none
      - spine edge 52 on M3, the notch's inner edge 67 on M4
    * - pin shapes
-     - 0.024 um squares on the die edge, 0.192 um apart
+     - 0.024 x 0.192 um, from the die edge inward (M4 on the west and east
+       edges, M5 on the south edge), 0.192 um apart
      - 0.018 x 0.5 um on M3, 0.048 x 0.024 um on M4
    * - supply pins
      - ``VDD`` and ``VSS``, 90 landings on M9 each

@@ -1,3 +1,6 @@
+# Python with the klayout module; the machine names it in PYTHON_EXE
+PYTHON_EXE ?= python3
+
 CHECKS_TOP_OUT ?= build/signoff/decoder
 CHECKS_TILE_OUT ?= build/signoff/decoder_tile
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_OUT)/layout/final.v
@@ -18,9 +21,10 @@ IR_MAPS_DATABASE ?= $(DECODER_RESULTS)/6_final.odb
 IR_MAPS_TILE_LEF ?= build/decoder_tile/abstract/decoder_tile.lef
 IR_MAPS_OUT ?= runs/decoder/ir
 
-.PHONY: checks xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist floorplan-check clock-pins
+.PHONY: checks xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist floorplan-check clock-pins short-edges \
+  short-edges-cases
 
-checks: xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist floorplan-check clock-pins
+checks: xcheck vt-share scan-shift flat-timing ir-maps mbist-netlist floorplan-check clock-pins short-edges
 
 # four-state simulation out of reset, on the RTL and on the netlists unless
 # XCHECK_NETLISTS is empty
@@ -96,3 +100,39 @@ clock-pins:
 	  if [ $$corner != TT ] && ! grep -q '^clock_pins: worst' $(CLOCK_PINS_OUT)/$$corner.log; then failed=1; fi; \
 	done; \
 	test $$failed -eq 0
+
+# gaps at short edges (scripts/short_edges.py) over the whole GDS of each
+# level, after the check has been seen to fail on a layout with one gap under
+# each rule and to pass the same gaps at the rule, and has measured the kit's
+# cell layouts, which hold none
+SHORT_EDGES_OUT ?= build/short_edges
+SHORT_EDGES_LEVELS ?= decoder_tile:$(TILE_RESULTS)/6_final.gds decoder:$(DECODER_RESULTS)/6_final.gds
+SHORT_EDGES_LIBRARIES = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+short-edges: short-edges-cases
+	@failed=0; \
+	for level in $(SHORT_EDGES_LEVELS); do \
+	  name=$${level%%:*}; gds=$${level#*:}; \
+	  $(PYTHON_EXE) scripts/short_edges.py $$gds --report $(SHORT_EDGES_OUT)/$$name.tsv \
+	    > $(SHORT_EDGES_OUT)/$$name.log 2>&1 || failed=$$((failed + 1)); \
+	  grep -h '^VIOLATION\|^SHORT EDGES' $(SHORT_EDGES_OUT)/$$name.log || \
+	    { echo "$$name: no result, see $(SHORT_EDGES_OUT)/$$name.log"; failed=$$((failed + 1)); }; \
+	done; \
+	test $$failed -eq 0
+
+short-edges-cases:
+	@mkdir -p $(SHORT_EDGES_OUT)
+	$(PYTHON_EXE) scripts/short_edges_cases.py $(SHORT_EDGES_OUT)/cases.gds $(SHORT_EDGES_OUT)/cases.expected
+	@$(PYTHON_EXE) scripts/short_edges.py $(SHORT_EDGES_OUT)/cases.gds --report $(SHORT_EDGES_OUT)/cases.tsv \
+	  > $(SHORT_EDGES_OUT)/cases.log 2>&1; status=$$?; tail -1 $(SHORT_EDGES_OUT)/cases.log; \
+	if [ $$status -ne 1 ]; then echo "short-edges: exit $$status on the cases, not 1"; exit 1; fi; \
+	awk -F'\t' 'NR > 1 {print $$1 "\t" $$2}' $(SHORT_EDGES_OUT)/cases.tsv | sort | uniq -c | \
+	  awk '{print $$2 "\t" $$3 "\t" $$1}' > $(SHORT_EDGES_OUT)/cases.found; \
+	if ! cmp -s $(SHORT_EDGES_OUT)/cases.expected $(SHORT_EDGES_OUT)/cases.found; then \
+	  echo "short-edges: the cases' gaps found differ from those drawn:"; \
+	  diff $(SHORT_EDGES_OUT)/cases.expected $(SHORT_EDGES_OUT)/cases.found; exit 1; fi; \
+	echo "short-edges: every drawn gap under its rule found, none at its rule"
+	@for gds in $(SHORT_EDGES_LIBRARIES); do \
+	  $(PYTHON_EXE) scripts/short_edges.py $$gds --each-top > $(SHORT_EDGES_OUT)/$$(basename $$gds .gds).log 2>&1 || \
+	    { tail -3 $(SHORT_EDGES_OUT)/$$(basename $$gds .gds).log; exit 1; }; \
+	  tail -1 $(SHORT_EDGES_OUT)/$$(basename $$gds .gds).log; \
+	done

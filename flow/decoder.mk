@@ -4,7 +4,7 @@ DECODER_WORK = build/decoder
 # threads, in 20.4 GB); its sign-off run waits for the route, for memory
 DECODER_CORES ?= 14
 DECODER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-DECODER_TECH_LEF = $(DECODER_WORK)/platform/asap7_tech_overlap.lef
+DECODER_TECH_LEF = $(DECODER_WORK)/platform/asap7_tech.lef
 DECODER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/decoder/config.mk \
   WORK_HOME=$(DECODER_WORK) NUM_CORES=$(DECODER_CORES) TECH_LEF=$(DECODER_TECH_LEF) \
   DONT_USE_CELLS='$(DECODER_DONT_USE)' FILL_CELLS=
@@ -27,7 +27,8 @@ define decoder_section
 	@awk '/^# / && (NR == 1 || previous == "") {keep = ($$0 ~ /$(2)/)} keep {print} {previous = $$0}' flow/decoder/config.mk > $(DECODER_HASH)/$(1).settings
 endef
 
-DECODER_SYNTH_INPUTS = $(call decoder_settings,synth) flow/decoder/flow.sdc constraints/decoder/func.sdc flow/decoder/synth_canonicalize.tcl \
+# synthesis writes the first database, which carries the technology LEF
+DECODER_SYNTH_INPUTS = $(call decoder_settings,synth) $(DECODER_TECH_LEF) flow/decoder/flow.sdc constraints/decoder/func.sdc flow/decoder/synth_canonicalize.tcl \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/decoder.json"))["files"]))' 2>/dev/null) \
   $(wildcard designs/decoder.json $(SYNTH_NETLIST_FILES) build/decoder_tile/abstract/decoder_tile_*.lib \
   build/decoder_tile/abstract/decoder_tile.lef)
@@ -52,11 +53,13 @@ DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,fi
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-vt-hold top-final decoder-force
 decoder-force:
 
-$(DECODER_TECH_LEF): $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+# the kit's technology LEF with M1's end-of-line rule and the OVERLAP layer
+# that the tile's L outline needs (flow/asap7_tech.py)
+$(DECODER_TECH_LEF): flow/asap7_tech.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 	@mkdir -p $(@D)
-	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' -e 's/^#END OVERLAP/END OVERLAP/' $< > $@
+	python3 flow/asap7_tech.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $@ --overlap
 
-$(DECODER_HASH)/synth.sha: decoder-force
+$(DECODER_HASH)/synth.sha: decoder-force $(DECODER_TECH_LEF)
 	$(call decoder_section,synth,sources|corners|synthesis)
 	$(call decoder_hash,synth,$(DECODER_SYNTH_INPUTS))
 

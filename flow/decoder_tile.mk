@@ -12,9 +12,12 @@ TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 # DFFHQx4 has no scan twin
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# the kit's technology LEF with M1's end-of-line rule (flow/asap7_tech.py)
+TILE_TECH_LEF = $(TILE_BUILD)/platform/asap7_tech.lef
+
 # one flow at a time in a build folder
 TILE_FLOW = mkdir -p $(TILE_BUILD) && flock $(TILE_BUILD)/flow.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(TILE_CONFIG) VERILOG_FILES='$(TILE_RTL)' \
+	DESIGN_CONFIG=$(TILE_CONFIG) VERILOG_FILES='$(TILE_RTL)' TECH_LEF=$(TILE_TECH_LEF) \
 	WORK_HOME=$(TILE_BUILD) RESULTS_DIR=$(TILE_RESULTS) LOG_DIR=$(TILE_BUILD)/logs \
 	REPORTS_DIR=$(TILE_BUILD)/reports OBJECTS_DIR=$(TILE_BUILD)/objects \
 	NUM_CORES=$(TILE_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)' FILL_CELLS='$(TILE_FILL)'
@@ -47,10 +50,15 @@ endef
 # the settings of the stages ahead of the one labelled
 tile_config_until = sed '/^\# $(1)$$/,$$d' $(TILE_CONFIG)
 
-$(TILE_BUILD)/stamps/synth: tile-always
+# synthesis writes the first database, which carries the technology LEF
+$(TILE_BUILD)/stamps/synth: tile-always $(TILE_TECH_LEF)
 	@test -n "$(TILE_RTL)" || { echo "no RTL files for decoder_tile in designs/decoder_tile.json"; exit 1; }
-	$(call tile_stamp,cat $(TILE_RTL) flow/decoder_tile/synth_canonicalize.tcl; $(call tile_config_until,floorplan); \
+	$(call tile_stamp,cat $(TILE_RTL) $(TILE_TECH_LEF) flow/decoder_tile/synth_canonicalize.tcl; $(call tile_config_until,floorplan); \
 		echo '$(TILE_DONT_USE)')
+
+$(TILE_TECH_LEF): flow/asap7_tech.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+	@mkdir -p $(@D)
+	python3 flow/asap7_tech.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $@
 
 $(TILE_BUILD)/stamps/floorplan: tile-always
 	$(call tile_stamp,$(call tile_config_until,placement); cat flow/decoder_tile/floorplan.tcl \

@@ -52,7 +52,8 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {0.5 * $m7_p
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# on the tracks, as in the tile's grid (flow/decoder_tile/pdn.tcl)
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default V6 and V8 arrays break the via spacing rules
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078

@@ -12,17 +12,22 @@ proc bus {name msb} {
   return $bits
 }
 
-# pins from a centre along an edge, on the edge's layer at the given pitch
+# pins from a centre along an edge, on the edge's layer at the given pitch.
+# Each pin is a line end of its layer's least width, 0.192 um deep into the
+# die: a shape shorter than 44 nm along its layer's tracks breaks M4.W.5 or
+# M5.W.5 wherever the router lands on it with a via instead of a wire, and
+# the technology LEF asks for 0.002 um2 of area (0.083 um at 24 nm)
+set ::pin_depth 0.192
 proc edge_pins {names edge centre pitch} {
   set count [llength $names]
   set position [expr {$centre - 0.5 * ($count - 1) * $pitch}]
   foreach name $names {
     switch $edge {
-      west { set layer M4; set location [list 0 $position] }
-      east { set layer M4; set location [list $::die_width $position] }
-      south { set layer M5; set location [list $position 0] }
+      west { set layer M4; set location [list 0 $position]; set size [list $::pin_depth 0.024] }
+      east { set layer M4; set location [list $::die_width $position]; set size [list $::pin_depth 0.024] }
+      south { set layer M5; set location [list $position 0]; set size [list 0.024 $::pin_depth] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.024} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $pitch}]
   }
 }

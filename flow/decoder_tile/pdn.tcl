@@ -12,5 +12,10 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid tile -layers {M1 M2}
-add_pdn_connect -grid tile -layers {M2 M5}
+# the stack's M3 and M4 pads on their layers' tracks: off the tracks, its M4
+# pad ends 3 nm along the track from a router's pad on the next track, and
+# its 34 nm tall M3 pad faces the next M3 track 21 nm away with an edge that
+# the ASAP7 PDK Design Rule Manual (M3.S.2) counts as a line end, where it
+# asks 25 nm; on the tracks pdngen joins the pads with M3 of 37 nm or more
+add_pdn_connect -grid tile -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid tile -layers {M5 M6}
