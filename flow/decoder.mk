@@ -47,7 +47,7 @@ DECODER_CTS_INPUTS = $(DECODER_RESULTS)/3_place.odb $(call decoder_settings,cts)
   constraints/decoder/func.sdc
 DECODER_ROUTE_INPUTS = $(DECODER_RESULTS)/4_cts.odb $(call decoder_settings,route) flow/decoder/route_fill.tcl flow/decoder/fill_util.tcl \
   flow/decoder/global_route_pre.tcl flow/decoder/global_route_stage.tcl flow/decoder/global_route_post.tcl
-DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) flow/decoder/final_report_pre.tcl \
+DECODER_FINAL_INPUTS = $(DECODER_RESULTS)/5_route.odb $(call decoder_settings,final) flow/decoder/final_report_pre.tcl flow/decoder/via_pads.tcl \
   $(wildcard build/decoder_tile/results/6_final.gds)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-vt-hold top-final decoder-force

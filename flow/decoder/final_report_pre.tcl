@@ -5,3 +5,6 @@
 # rcx_patterns.rules, at their minimum width).
 set_layer_rc -layer M8 -resistance 8.44656E-03
 set_layer_rc -layer M9 -resistance 8.89465E-03
+
+# supply vias' M4 pads to an odd number of widths (M4.W.3)
+source flow/decoder/via_pads.tcl
