@@ -18,12 +18,11 @@ Runs
 ----
 
 Every figure in this document comes from the run below and stands in a
-table, so that a new build changes only the tables. The run is the third
-layout of the mended RTL (runs/reset_mend_builds.rst): both levels from an
-empty build folder to GDS at commit 2716271, then the top's
-threshold-voltage and final stages again with the flow files of e3729a7
-on the same routed database, both sign-off runs, every project check, and
-``make views`` from the final databases.
+table, so that a new build changes only the tables. The run is the layout
+of commit 10ecfda (runs/short_edges.rst): both levels from an empty build
+folder to GDS at that commit, then the top's final stage again with the
+flow files of 691bc2e on the same routed database, both sign-off runs,
+every project check, and ``make views`` from the final databases.
 
 .. list-table::
    :header-rows: 1
@@ -32,13 +31,13 @@ on the same routed database, both sign-off runs, every project check, and
      - Level
      - Sign-off result
      - Results
-   * - third layout of the mended RTL, commit 2716271
+   * - layout of commit 10ecfda
      - ``decoder_tile``
-     - SIGNOFF PASS; ``--release`` PASS
+     - SIGNOFF PASS
      - ``build/decoder_tile``, ``build/signoff/decoder_tile``
-   * - third layout of the mended RTL, commit 2716271, threshold-voltage and final stages at e3729a7
+   * - layout of commit 10ecfda, final stage at 691bc2e
      - ``decoder``
-     - SIGNOFF OPEN on the two tool items alone; ``--release`` FAIL on the same two items
+     - SIGNOFF OPEN on the two tool items alone
      - ``build/decoder``, ``build/signoff/decoder``, ``build/views``
 
 Hand-off views
@@ -198,6 +197,12 @@ the lower row mirrored, with the spine of the top's own logic between them
    * - signal routing
      - M2 to M7; M8 and M9 carry power only
      - M2 to M6
+   * - routing rules
+     - the kit's technology LEF with the end-of-line spacing of M1 and M3 at
+       the ASAP7 PDK Design Rule Manual's values (25 nm in front of an edge
+       under 37 nm, 31 nm between two; ``flow/asap7_tech.py``), and the
+       power grid's M2-M5 via stacks with their M3 and M4 pads on the tracks
+     - the same
 
 The pin groups of the south edge are placed by channel (decoder
 specification, Floorplan, Top), and every position is in

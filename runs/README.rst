@@ -134,6 +134,23 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 5,790.3
 
+   * - trial tile: power-grid stacks on the tracks, from the floorplan, in a folder of its own (``short_edges``)
+     - route and final; ``make short-edges``: 9,648 gaps (738 M3.S.2, M1 unchanged)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+   * - tile at 10ecfda: M1 and M3 end-of-line spacing in the routing LEF from synthesis, grid stacks on the tracks (``short_edges``)
+     - sign-off: PASS (27 passed); ``make short-edges``: no gap (10,472 on the tile of the previous flow)
+     - +34.8
+     - 0
+     - - / +16.3
+     - 0
+     - 0
+     - 5,790.8
+
 .. list-table:: Top ``decoder``
    :header-rows: 1
 
@@ -474,3 +491,27 @@ area. A dash marks a figure that the stage does not give.
      - 0
      - 0 router markers; drc passes
      - 7,377.9
+   * - build A: top pins 0.192 um deep, on the tile of 2dd6aad's flow (``short_edges``)
+     - detailed route killed (signal 9) at 60% of its first pass, beside a trial tile's route and a stray KLayout run; nothing kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - layout of 10ecfda: pins, M1 and M3 end-of-line spacing, grid stacks on the tracks; route, timing ECO (2 clock nets split, 197 hold buffers), 2 hold swaps, final (``short_edges``)
+     - whole sign-off run: SIGNOFF FAIL on drc alone (1,171 M4.W.3 at the SRAM grids' 96 nm via pads); placement:legal and macros:overlap open as tool items; ``make short-edges``: no gap
+     - +36.442
+     - 0
+     - +11.5 / +3.356
+     - 0
+     - 0 router markers; drc fails
+     - 7,349.6
+   * - layout of 10ecfda, final stage again at 691bc2e (SRAM grids' via pads 72 nm) (``short_edges``)
+     - whole sign-off run: SIGNOFF OPEN, only placement:legal and macros:overlap (tool items) open; ``make short-edges``: no gap
+     - +36.442
+     - 0
+     - +11.5 / +3.356
+     - 0
+     - 0 router markers; drc passes
+     - 7,349.6

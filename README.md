@@ -9,7 +9,7 @@ in one of eight identical hardened tiles, and sends matched pairs on a
 and an MBIST controller with a collar per SRAM is run through a JTAG TAP.
 The grid is fed from a bump array at 50 um.
 
-![routed top, third layout of the mended RTL (e3729a7)](runs/decoder/routed.png)
+![routed top, layout of commit 10ecfda](runs/decoder/routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review table in
@@ -23,39 +23,44 @@ every check passing but placement and macros, which stay open on their
 `tool:` rows alone (`decoder:placement:legal`, `decoder:macros:overlap` in
 signoff/pending). The command takes each tile as its bounding box, so the
 cells and SRAMs in the tiles' notches fail its padding and overlap tests (8
-tiles, 19,404 overlaps). Every other item of both checks passes (placement
+tiles, 19,370 overlaps). Every other item of both checks passes (placement
 3 of 4, macros 10 of 11), and the project's floorplan check stands in and
 passes. The tile is signed off.
 
-These figures come from the third layout of the present RTL
-(runs/reset_mend_builds.rst). Four faults of the top's RTL were mended at
-commit 797784e (a beat lost at an MBIST exit, stale acknowledges after
-`hresetn`, core resets too short for the fabric to see, and SNAP_LATENCY
-wrapping at 65,536 cycles), each with a bench check that fails before the
-mend; the reset synchronizer is one chain of 16 stages (01558b4), and the
-top's synthesis keeps the RTL's encoding of the readout interface's hold
-state (09d49af). Both levels were built from an empty build folder at
-commit 2716271, whose flow inputs are those of 09d49af, at 14 threads. That
-layout failed sign-off only on port register skew (the first register of
-scan chain 32, 78.1 ps after the mean at SS against 62.5). The
-threshold-voltage stage then learned to count the scan chains' first
-registers as port registers (commit e3729a7), and that stage and the final
-stage ran again with its flow files on the same routed database: three
-clock buffers went from LVT to SLVT.
+These figures come from the layout of commit 10ecfda
+(runs/short_edges.rst), built from an empty build folder on a new machine at
+14 threads, with the top's final stage run again at 691bc2e on the same
+routed database. The third layout of the present RTL (runs/reset_mend_builds.rst)
+broke M5.W.5 at the top's south edge, where 24 nm square pins stayed 24 nm
+tall under a via; sign-off's drc reads only some windows of the die and had
+passed over it. The top's pins are now 0.192 um deep. The flow's KLayout
+deck also passes some gaps at short edges that the ASAP7 PDK Design Rule
+Manual forbids (tip-to-side and tip-to-tip on M1 to M3, line ends on
+adjacent tracks on M5 and M7); `make short-edges` measures them over both
+levels' whole GDS. On the tile of the previous flow it found 10,472 (at V1
+pads landed off a cell pin's centre, and at the power grid's via stacks);
+both levels now route with M1 and M3 end-of-line spacing at the manual's
+values (flow/asap7_tech.py) and with the stacks' M3 and M4 pads on the
+tracks, and it finds none in either level.
 
 - Tile `decoder_tile`: `signoff run signoff/decoder_tile.toml --record`
   ends in SIGNOFF PASS (27 passed, the rest not applicable): setup
-  +30.907 ps at SS, hold +17.546 ps at FF, 4.749 mW with the heaviest burst
-  workload, IR drop 0.27% on VDD and 0.24% on VSS.
+  +34.781 ps at SS, hold +16.338 ps at FF, 4.745 mW with the heaviest burst
+  workload, IR drop 0.30% on VDD and 0.23% on VSS.
 - Top `decoder`: `signoff run signoff/decoder.toml --record` ends in
-  SIGNOFF OPEN (27 passed; open: placement, macros): setup +11.882 ps at
-  SS and hold +6.820 ps at FF in every mode, port register skew at most
-  60.6 ps (limit 62.5), clock slew 46.171 ps at TT, IR drop 1.43% on VDD and
-  1.50% on VSS, 88.471 mW, 51,625 placed cells.
-- Every project check passes on these runs (`make checks`): four-state reset check at both levels; SLVT share (top 23.26%, tile 0.01%); scan shift through all 40 chains; flat timing (setup +11.9 ps at SS, hold +6.8 ps at FF in func and mbist, +8.8 ps in shift); IR maps (at most 1.17% on VDD and 1.28% on VSS at a tile's cells); MBIST netlist simulation (`0000000001` with good SRAMs, `0010000011` with the stuck cell in SRAM 5); floorplan check (53,166 checks, and it fails on its bad copy); tile clock pins (13.4 ps at TT).
-- `--release`: the tile's run ends in SIGNOFF PASS (28 passed), the top's
-  in SIGNOFF FAIL on placement and macros alone (28 passed), where the
-  release bars fail the open items above.
+  SIGNOFF OPEN (27 passed; open: placement, macros): setup +36.442 ps at SS
+  and hold +3.356 ps at FF in every mode, port register skew at most
+  39.2 ps (limit 62.5), clock slew 44.596 ps at TT, IR drop 1.49% on VDD
+  and 1.50% on VSS, 88.482 mW, 51,195 placed cells; drc passes on the 296
+  windows that it reads. Its first run on this layout failed drc alone, on
+  M4.W.3 at the SRAM grids' via pads (96 nm, an even multiple of M4's
+  width); the final stage now makes them 72 nm (commit 691bc2e).
+- Project checks on this layout: `make short-edges` finds no gap in
+  either level; four-state reset check, SLVT share (top 23.43%, tile
+  0.02%) and scan shift through all 40 chains pass; flat timing, IR maps,
+  MBIST netlist, floorplan check and tile clock pins had not finished at
+  this commit.
+- `--release` was not run on this layout.
 
 The RTL is frozen (doc/spec.rst, RTL freeze): the tile's last changed at
 commit f762cc5 and the top's at 01558b4. Coverage of lines and branches
@@ -74,20 +79,25 @@ Known weaknesses, beside the open items in signoff/pending:
   grows at most one grow-phase cycle in three, an edge at weight 255 fills
   in 32 steps, and load, pair and idle cycles grow nothing (doc/spec.rst,
   Burst workload).
-- The top's setup margin at SS is +11.882 ps, on the path from
-  `u_readout_if/beat_patch[1]` to `u_weight_unit/g_lane[5].u_lane/cal_q[0]`,
-  and its hold margin at FF +6.820 ps. The timing ECO repairs setup to a
-  margin of 0. The tile's setup margin after routing is 31 ps.
-- Port register skew passes with 1.9 ps to spare at FF: the first register
-  of scan chain 32, `g_memory[5].u_ring/stall_cycles[8]`, arrives 60.6 ps
-  after the mean (limit 62.5; 53.5 ps at SS, 56.9 ps at TT). The tree
-  placed its level-4 buffer `clkbuf_4_10__f_clk_regs` 50 um from the
-  nearest of its 18 leaf buffers, so its 404 registers come late, and only
-  the threshold-voltage stage's swap of that buffer and of the register's
-  leaf buffer to SLVT brings it inside the limit. No stage moves a tree
-  buffer to its loads: the timing ECO's repair times on the extraction made
-  before its edits, so it would not see such a move
-  (runs/reset_mend_builds.rst).
+- The top's hold margin at FF is +3.356 ps, and its setup margin at SS
+  +36.442 ps on the path from `u_readout_if/beat_patch[0]` to
+  `u_weight_unit/g_lane[0].u_lane/cal_q[0]`; hold on the path from
+  `u_weight_unit/bus_enable[2]` to `u_wbus_slice_west/out_enable[2]`. The timing ECO repairs hold to a margin of
+  10 ps on its own extraction, and its detailed route of the whole netlist
+  took that to +1.25 ps; the threshold-voltage stage's two swaps leave 3.4
+  ps. The tile's setup margin after routing is 35 ps.
+- Port register skew is at most 39.2 ps at SS (limit 62.5). No stage moves
+  a clock tree buffer to its loads; in the third layout of the mended RTL a
+  level-4 buffer placed 50 um from its leaves left 1.9 ps to spare
+  (runs/reset_mend_builds.rst), so the margin depends on where the tree
+  builder puts its buffers.
+- The project's measure of gaps at short edges (`make short-edges`) reads
+  the ASAP7 PDK Design Rule Manual's tip rules as stated for line ends (an
+  edge of at most 36 nm between two convex corners); it does not measure
+  line ends that end in step on adjacent tracks of M4 to M7, which the
+  manual's S.4 may mean (runs/short_edges.rst). Sign-off's drc reads a
+  fifth of the top's windows; no run of the flow's deck over the whole die
+  was made.
 - The snapshot check cannot tell from the ports whether a counter update in
   the capture cycle is copied before or after it.
 - After `hresetn`, a request made while the core's acknowledge of the
@@ -164,7 +174,8 @@ sign-off command on the tile and then the top, and runs the project's own
 checks (four-state reset check, SLVT share, scan shift through every chain,
 flat timing across the hierarchy, the IR maps of the tile placements and the
 MBIST simulation of the netlist, the top's floorplan rules on its final
-database, and the tile clock pins). It takes several hours. Other targets:
+database, the tile clock pins, and the gaps at short edges in both levels'
+GDS). It takes several hours. Other targets:
 
 | target | result |
 |---|---|
@@ -176,6 +187,7 @@ database, and the tile clock pins). It takes several hours. Other targets:
 | `make floorplan-check` | the top's floorplan rules on its final database, then once on a copy with a cell moved onto a tile's L, where the check must fail |
 | `make views` | the hand-off views of both levels in build/views/, with a manifest (doc/integration.rst) |
 | `make clock-pins` | the slew at every tile clock pin at TT (limit 60 ps) and the arrival of each SRAM and tile against its registers |
+| `make short-edges` | the gaps at short edges that the flow's KLayout deck passes (tip-to-side and tip-to-tip on M1 to M3, line ends on adjacent tracks on M4 to M7, after the ASAP7 PDK Design Rule Manual) over both levels' whole GDS, after `make short-edges-cases` has seen the check fail on a drawn gap under each rule and pass the same gaps at the rule |
 
 Results go to `build/`, which may be a link to a cache folder. The flows
 run at pinned thread counts (`TILE_CORES` 14, `DECODER_CORES` 14), and a run
