@@ -276,14 +276,14 @@ to the bumps are outside it.
    * - top
      - bumps to the tiles' M6 pins and the spine's cells
      - 1.8% (11.3 mV)
-     - 1.43% on ``VDD``, 1.50% on ``VSS``, both worst at an SRAM
-       (estimate); 88.47 mW at SS
-     - third layout, sign-off run
+     - 1.49% on ``VDD``, 1.50% on ``VSS``, both worst at an SRAM
+       (estimate); 88.48 mW at SS
+     - sign-off run
    * - tile
      - M6 pins to the tile's cells
      - 0.6% (3.8 mV)
-     - 0.27% on ``VDD``, 0.24% on ``VSS``; 4.749 mW at SS
-     - third layout, sign-off run
+     - 0.30% on ``VDD``, 0.23% on ``VSS``; 4.745 mW at SS
+     - sign-off run
    * - both, at each of the eight tile placements
      - bumps to the tile's cells
      - 2.4%
@@ -319,22 +319,22 @@ relation in their clock tree paths.
    * - core
      - ``clk`` (west)
      - 1.25 ns; 10 ns in shift
-     - 0.549, 0.427, 0.359 ns
-     - 53.5 ps (limit 62.5); 60.6 ps at FF
+     - 0.567, 0.445, 0.376 ns
+     - 39.2 ps (limit 62.5)
    * - fabric
      - ``hclk`` (south)
      - 5 ns; 10 ns in shift
-     - 0.328, 0.248, 0.203 ns
-     - 24.1 ps (limit 250)
+     - 0.337, 0.254, 0.208 ns
+     - 33.4 ps (limit 250)
    * - test
      - ``tck`` (south)
      - 40 ns
      - 0.130, 0.101, 0.086 ns
-     - 20.8 ps (limit 2,000)
+     - 21.4 ps (limit 2,000)
    * - tile core clock
      - ``clk`` of ``decoder_tile``
      - as ``clk``
-     - 0.193, 0.142, 0.114 ns from the tile's pin
+     - 0.189, 0.140, 0.112 ns from the tile's pin
      - 11.4 ps
 
 .. list-table:: Clock trees
@@ -345,14 +345,14 @@ relation in their clock tree paths.
      - Tile
    * - worst clock pin slew at TT, as sign-off counts it (the level's own
        registers)
-     - 46.2 ps (limit 60)
-     - 30.3 ps (limit 60)
+     - 44.6 ps (limit 60)
+     - 29.5 ps (limit 60)
    * - worst slew at a tile's clock pin at TT (``make clock-pins``)
      - 13.4 ps (limit 60)
      -
    * - clock skew at the level's own registers
-     - 117.4 ps
-     - 22.0 ps
+     - 85.9 ps
+     - 20.9 ps
    * - tiles' registers against the top's mean arrival at TT
        (``make clock-pins``)
      - -18.5 ps (``u_tile6``) to +22.9 ps (``u_tile3``)
@@ -535,14 +535,14 @@ The shift simulation of the final netlists (``make scan-shift``) held
    * - 32 to 36, the top's core flops, stitched after the clock tree in the
        order of its leaves
      - ``clk``
-     - 1,380, 1,370, 1,384, 1,364 and 1,376
-     - none inverted
+     - 1,378, 1,368, 1,383, 1,380 and 1,365
+     - 34 and 36 inverted
    * - 37 to 39, the top's fabric flops, stitched in the same way
      - ``hclk``
-     - 645, 651 and 646
-     - 37 and 38 inverted
+     - 647, 650 and 645
+     - 37 and 39 inverted
 
-The longest chain, 1,384 flops, loads in 13.84 us at the shift period.
+The longest chain, 1,383 flops, loads in 13.83 us at the shift period.
 The lengths and inversions of the top's chains are set by the routed
 clock tree, so they change with each build; the shift simulation writes
 them for each build (``build/scan_shift/decoder/chains.svh``).
@@ -609,10 +609,18 @@ Limits and open items
    * - sign-off placement and macros
      - open as tool items: the command takes each tile as its bounding box,
        so the cells and SRAMs in the notches fail its padding and overlap
-       tests (8 tiles in padding, 19,404 overlaps)
+       tests (8 tiles in padding, 19,370 overlaps)
      - ``make floorplan-check``: nothing over a tile's L, each SRAM with its
        2 um halo inside its notch (53,166 checks); passes, and fails on a
        copy with a cell moved onto an L
+   * - spacing at short edges, and the windows of sign-off's drc
+     - the flow's KLayout deck, which sign-off runs, passes some of the ASAP7
+       PDK Design Rule Manual's line-end rules (tip-to-side and tip-to-tip
+       on M1 to M3, line ends on adjacent tracks on M5 and M7), and sign-off
+       reads 296 of the top's 1,480 windows of 10 um
+     - ``make short-edges`` over both levels' whole GDS: no gap, and it
+       fails on drawn gaps under each rule; no run of the deck over the
+       whole die was made
    * - timing across the levels
      - the hierarchical timing rests on the tile's Liberty, which holds the
        late delay of each arc; flat hold +6.8 ps at FF in func and
