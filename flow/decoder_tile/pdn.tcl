@@ -13,9 +13,10 @@ add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid tile -layers {M1 M2}
 # the stack's M3 and M4 pads on their layers' tracks: off the tracks, its M4
-# pad ends 3 nm along the track from a router's pad on the next track, and
-# its 34 nm tall M3 pad faces the next M3 track 21 nm away with an edge that
-# the ASAP7 PDK Design Rule Manual (M3.S.2) counts as a line end, where it
-# asks 25 nm; on the tracks pdngen joins the pads with M3 of 37 nm or more
+# pad ended 3 nm along the track from a router's pad on the next track
+# (ASAP7 PDK Design Rule Manual, M4.S.3, 40 nm). Where the M4 track misses
+# the rail, pdngen joins the pads with M3 of 37 nm or more; the 34 nm tall
+# M3 pads that remain are line ends, which the routing LEF's M3 rule keeps
+# 25 nm from the wires of the next track (flow/asap7_tech.py)
 add_pdn_connect -grid tile -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid tile -layers {M5 M6}
