@@ -287,8 +287,8 @@ to the bumps are outside it.
    * - both, at each of the eight tile placements
      - bumps to the tile's cells
      - 2.4%
-     - at most 1.17% on ``VDD`` and 1.28% on ``VSS``
-     - third layout, ``make ir-maps``
+     - at most 1.20% on ``VDD`` and 1.27% on ``VSS``
+     - ``make ir-maps``
 
 The block's power counts each SRAM at 3 mW, which is an estimate.
 
@@ -348,18 +348,18 @@ relation in their clock tree paths.
      - 44.6 ps (limit 60)
      - 29.5 ps (limit 60)
    * - worst slew at a tile's clock pin at TT (``make clock-pins``)
-     - 13.4 ps (limit 60)
+     - 13.7 ps (limit 60)
      -
    * - clock skew at the level's own registers
      - 85.9 ps
      - 20.9 ps
    * - tiles' registers against the top's mean arrival at TT
        (``make clock-pins``)
-     - -18.5 ps (``u_tile6``) to +22.9 ps (``u_tile3``)
+     - -11.9 ps (``u_tile6``) to +27.0 ps (``u_tile2``)
      -
    * - SRAM clock pins against the mean of their write and read registers
        at TT (``make clock-pins``)
-     - -16.0 to -37.2 ps (each SRAM clocked early)
+     - -3.0 to -40.0 ps (each SRAM clocked early)
      -
 
 Resets and start-up
@@ -611,7 +611,7 @@ Limits and open items
        so the cells and SRAMs in the notches fail its padding and overlap
        tests (8 tiles in padding, 19,370 overlaps)
      - ``make floorplan-check``: nothing over a tile's L, each SRAM with its
-       2 um halo inside its notch (53,166 checks); passes, and fails on a
+       2 um halo inside its notch (52,736 checks); passes, and fails on a
        copy with a cell moved onto an L
    * - spacing at short edges, and the windows of sign-off's drc
      - the flow's KLayout deck, which sign-off runs, passes some of the ASAP7
@@ -623,14 +623,14 @@ Limits and open items
        whole die was made
    * - timing across the levels
      - the hierarchical timing rests on the tile's Liberty, which holds the
-       late delay of each arc; flat hold +6.8 ps at FF in func and
-       mbist, against +6.820 ps hierarchical
+       late delay of each arc; flat hold +3.4 ps at FF in every mode,
+       against +3.356 ps hierarchical
      - ``make flat-timing`` on both final netlists; passes
    * - slew at the tiles' clock pins
      - the sign-off's clock slew check does not count a hardened block's
        clock pin, and the tile's Liberty indexes its arcs by output load
        only; each tile pin has a driver of its own at the pin
-     - ``make clock-pins`` on the routed top: 13.4 ps at TT against the
+     - ``make clock-pins`` on the routed top: 13.7 ps at TT against the
        kit's 60 ps; passes
    * - SRAM timing and power
      - typical-only view, derated by 10%; 3 mW an SRAM

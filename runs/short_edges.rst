@@ -155,3 +155,17 @@ Runs
     01:42 to 02:10 UTC) had ended in SIGNOFF PASS (27 passed): setup
     +34.781 ps, hold +16.338 ps, 4.745 mW, IR drop 0.30% on VDD and 0.23% on
     VSS, clock slew 29.5 ps.
+12. The project checks on items 10 and 11, each step of ``make checks`` run
+    on its own, several side by side (05:23 to 06:25 UTC): four-state reset
+    check at both levels, SLVT share (top 23.43%, tile 0.02%), scan shift
+    through all 40 chains, flat timing (setup +34.8 ps at SS, hold +3.4 ps
+    at FF in every mode), IR maps (at most 1.20% on VDD and 1.27% on VSS at
+    a tile's cells), floorplan check (52,736 checks; fails on its bad copy),
+    tile clock pins (13.7 ps at TT) pass. The MBIST netlist simulation had not finished at this commit. ``make views`` wrote 25
+    views.
+13. ``signoff run signoff/decoder.toml --only drc --seed 17`` on item 10:
+    at 2 threads from 05:05 UTC it had read 140 of its windows by 06:25 and
+    was stopped, and it began again at 12 threads at 06:25. It had not
+    finished at this commit.
+14. CI (``.ci/run`` in a fresh clone at 33e1633, empty HOME): 11 passed, 0
+    failed, the new ``short-edges-cases`` step among them.

@@ -55,11 +55,14 @@ tracks, and it finds none in either level.
   windows that it reads. Its first run on this layout failed drc alone, on
   M4.W.3 at the SRAM grids' via pads (96 nm, an even multiple of M4's
   width); the final stage now makes them 72 nm (commit 691bc2e).
-- Project checks on this layout: `make short-edges` finds no gap in
-  either level; four-state reset check, SLVT share (top 23.43%, tile
-  0.02%) and scan shift through all 40 chains pass; flat timing, IR maps,
-  MBIST netlist, floorplan check and tile clock pins had not finished at
-  this commit.
+- Every project check that finished passes on these runs (`make checks`,
+  its steps run apart): gaps at short edges (none in either level, and the
+  check fails on its drawn cases); four-state reset check at both levels;
+  SLVT share (top 23.43%, tile 0.02%); scan shift through all 40 chains;
+  flat timing (setup +34.8 ps at SS, hold +3.4 ps at FF in every mode);
+  IR maps (at most 1.20% on VDD and 1.27% on VSS at a tile's cells);
+  floorplan check (52,736 checks, and it fails on its bad copy); tile clock
+  pins (13.7 ps at TT). The MBIST netlist simulation had not finished at this commit.
 - `--release` was not run on this layout.
 
 The RTL is frozen (doc/spec.rst, RTL freeze): the tile's last changed at
@@ -69,7 +72,7 @@ runs in CI at both levels.
 `WINDOW_DEPTH` is 3, the depth whose tile comes nearest the planned 26,000
 cells. The node came out at 555 cells against 230 in the plan, so the tile
 is 46,037 cells and its L is 170 um wide, and the top's own logic is 44,616
-cells against 16,000 (48,516 with buffers and ties, third layout of the
+cells against 16,000 (48,516 with buffers and ties, layout of 10ecfda, as in the third layout of the
 mended RTL). Both stay under sign-off's ceilings (the top's at 48,000).
 
 Known weaknesses, beside the open items in signoff/pending:
@@ -108,13 +111,12 @@ Known weaknesses, beside the open items in signoff/pending:
 - SNAP_LATENCY stays saturated past a wait of 2^24 cycles only through the
   ring's stall count. The bench's 70,000-cycle wait saturates it through
   both the write time and the stall count, so no run tells them apart.
-- The tiles' registers come out of the route from 29.8 ps before the top's mean (`u_tile6`) to 19.7 ps after it (`u_tile3`) at SS,
-  and the SRAMs are clocked 19.8 to 39.6 ps before their registers (`make
-  clock-pins`). Timing at both levels passes with these arrivals. The tree
-  stage, on the placement estimate of the wires, had put every tile within
-  9.4 to 12.7 ps after the top's mean. The flow lets every clock net take M4
-  to M7 and gives none a wider rule, so the router is free to move a long
-  branch between layers from one build to the next.
+- The tiles' registers come out of the route from 11.9 ps before the top's
+  mean (`u_tile6`) to 27.0 ps after it (`u_tile2`) at TT, and the SRAMs are
+  clocked 3.0 to 40.0 ps before their registers (`make clock-pins`). Timing
+  at both levels passes with these arrivals. The flow lets every clock net
+  take M4 to M7 and gives none a wider rule, so the router is free to move
+  a long branch between layers from one build to the next.
 - The tile's timing views hold the late delay of each arc; the top's flow
   derates the tiles' arcs to 0.92 early to match flat timing, and sign-off
   keeps 0.95, so it reads paths out of the tiles up to about 7 ps better
@@ -132,31 +134,32 @@ Known weaknesses, beside the open items in signoff/pending:
   with extracted wires (25 nets in the release build).
 
 The weaknesses above and the layout figures in the next section come from
-the third layout of the mended RTL (runs/reset_mend_builds.rst), unless
-they name another run.
+the layout of commit 10ecfda (runs/short_edges.rst), unless they name
+another run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.25 ns | tile +30.907 ps; top +11.882 ps, met in every mode | third layout, runs/reset_mend_builds.rst |
-| hold at FF | 0 ps | tile +17.546 ps; top +6.820 ps in every mode; flat +6.8 ps in func and mbist, +8.8 ps in shift | third layout, runs/reset_mend_builds.rst; `make flat-timing` |
+| core clock, setup at SS | 1.25 ns | tile +34.781 ps; top +36.442 ps, met in every mode | layout of 10ecfda, runs/short_edges.rst |
+| hold at FF | 0 ps | tile +16.338 ps; top +3.356 ps in every mode; flat +3.4 ps in every mode | layout of 10ecfda, runs/short_edges.rst; `make flat-timing` |
 | `round_cycles` | at most 256 | 137 | bench `burst_workload` |
 | `accept_cycles` | at most 24 | 24 | bench `burst_workload` |
 | `weight_latency_cycles` | at most 20 | 12 | bench `latency` |
-| SLVT share | at most 28% of cells | tile 0.01%; top 23.26% | `make vt-share` on the third layout |
+| SLVT share | at most 28% of cells | tile 0.02%; top 23.43% | `make vt-share` on the layout of 10ecfda |
 | tile utilization | 58% at the start | 57.1% of the L's rows at the floorplan | runs/decoder_tile/rebuild_without_recoding.rst |
 | outline | tile at most 11,600 um2, top at most 139,100 um2 | 11,566 um2; 139,064 um2 | tile and top sign-off (`die_area_um2`) |
 | tile signal layers | M1 to M6 | routed on M2 to M6 | tile sign-off |
 | plain channels | at most 12 um | 11.88 um | runs/decoder/first_placement.rst |
-| static IR drop | 0.6% tile share, 1.8% top share, at the heaviest workload's power | tile 0.27% VDD, 0.24% VSS (4.75 mW); top 1.43% VDD, 1.50% VSS (88.47 mW); at the tiles' pins with their own drop at most 1.17% VDD, 1.28% VSS | third layout; runs/decoder/ir (`make ir-maps`) |
-| tile clock pin slew | 60 ps at TT | at most 13.4 ps | `make clock-pins` on the third layout |
+| static IR drop | 0.6% tile share, 1.8% top share, at the heaviest workload's power | tile 0.30% VDD, 0.23% VSS (4.75 mW); top 1.49% VDD, 1.50% VSS (88.48 mW); at the tiles' pins with their own drop at most 1.20% VDD, 1.27% VSS | layout of 10ecfda; runs/decoder/ir (`make ir-maps`) |
+| tile clock pin slew | 60 ps at TT | at most 13.7 ps | `make clock-pins` on the layout of 10ecfda |
 | tile cells | about 26,000 | 46,037 | first synthesis |
-| top's own cells | about 16,000 | 48,516 (44,616 without buffers and ties) | top synthesis of the third layout (`synth_cells`, runs/signoff.csv) |
+| top's own cells | about 16,000 | 48,516 (44,616 without buffers and ties) | top synthesis of the layout of 10ecfda (`synth_cells`, runs/signoff.csv) |
 | mutants | 26 of 30, 14 of 20 | tile 30 and 20; top 30 and 20 | runs/decoder/mutants.rst (cd4f98e) |
-| coverage | 90% of lines and branches | tile 100%/100%; top 99.46%/99.45% | top sign-off run of the third layout |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (and `--release` PASS); top SIGNOFF OPEN (`--release` FAIL on the same two items), with placement:legal and macros:overlap open as tool items and every other check passing (the project's floorplan check passes) | third layout, runs/reset_mend_builds.rst |
-| clock slew | 60 ps at TT | tile 30.3 ps; top 46.171 ps | third layout, runs/reset_mend_builds.rst |
+| coverage | 90% of lines and branches | tile 100%/100%; top 99.46%/99.45% | top sign-off run of the layout of 10ecfda |
+| gaps at short edges | none (ASAP7 PDK Design Rule Manual, M1 to M7 line-end rules) | none in the tile or the top | `make short-edges` on the layout of 10ecfda |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top SIGNOFF OPEN, with placement:legal and macros:overlap open as tool items and every other check passing (the project's floorplan check passes); `--release` not run on this layout | layout of 10ecfda, runs/short_edges.rst |
+| clock slew | 60 ps at TT | tile 29.5 ps; top 44.596 ps | layout of 10ecfda, runs/short_edges.rst |
 
 ## Building and testing
 
