@@ -161,11 +161,12 @@ Runs
     through all 40 chains, flat timing (setup +34.8 ps at SS, hold +3.4 ps
     at FF in every mode), IR maps (at most 1.20% on VDD and 1.27% on VSS at
     a tile's cells), floorplan check (52,736 checks; fails on its bad copy),
-    tile clock pins (13.7 ps at TT) pass. The MBIST netlist simulation with good SRAMs gave ``0000000001`` and passed; its run with the stuck cell in SRAM 5 had not finished at this commit. ``make views`` wrote 25
+    tile clock pins (13.7 ps at TT) pass. The MBIST netlist simulation passes (``0000000001`` with good SRAMs, ``0010000011`` with the stuck cell in SRAM 5). ``make views`` wrote 25
     views.
 13. ``signoff run signoff/decoder.toml --only drc --seed 17`` on item 10:
     at 2 threads from 05:05 UTC it had read 140 of its windows by 06:25 and
     was stopped, and it began again at 12 threads at 06:25; by 06:40 it
-    had read 60 windows. It had not finished at this commit.
+    had read 60 windows, and at 06:55 it ended with drc passed on its 296
+    windows (SIGNOFF PARTIAL, as for any ``--only`` run).
 14. CI (``.ci/run`` in a fresh clone at 33e1633, empty HOME): 11 passed, 0
     failed, the new ``short-edges-cases`` step among them.

@@ -62,7 +62,7 @@ tracks, and it finds none in either level.
   flat timing (setup +34.8 ps at SS, hold +3.4 ps at FF in every mode);
   IR maps (at most 1.20% on VDD and 1.27% on VSS at a tile's cells);
   floorplan check (52,736 checks, and it fails on its bad copy); tile clock
-  pins (13.7 ps at TT). The MBIST netlist simulation with good SRAMs gave `0000000001` and passed; its run with the stuck cell in SRAM 5 had not finished at this commit.
+  pins (13.7 ps at TT). MBIST netlist simulation (`0000000001` with good SRAMs, `0010000011` with the stuck cell in SRAM 5). `signoff run signoff/decoder.toml --only drc --seed 17`, whose windows cover the place of the earlier M5.W.5 fault, passes drc on its 296 windows.
 - `--release` was not run on this layout.
 
 The RTL is frozen (doc/spec.rst, RTL freeze): the tile's last changed at
